@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# edgel_linker.toml
+# Sign-off configuration of the edgel linker
+# ----------------------------------------------------------------------------
+
+include = "signoff/edgel_linker.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ============================================================================
+# Built views
+# ============================================================================
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/edgel_linker/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/edgel_linker/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/edgel_linker/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.write_gray*", "u_cdc.read_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes per beat"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "core_rst_n"]
+reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.fifo_word*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "mux-D scan chains are stitched after placement"
