@@ -1,0 +1,1158 @@
+// ----------------------------------------------------------------------------
+// polyline_splitter.sv
+// Splits kept chains into polyline segments
+// ----------------------------------------------------------------------------
+
+module polyline_splitter #(
+  parameter int SCAN_LANES = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               strip_valid,
+  input  logic               strip_buf,
+  input  logic [10:0]        strip_edgels,
+  input  logic [7:0]         strip_chains,
+  input  logic [11:0]        strip_base,
+  input  logic [7:0]         strip_split_tol,
+  input  logic [7:0]         strip_merge_tol,
+  input  logic [7:0]         strip_reserved,
+  input  logic [13:0]        strip_budget,
+  input  logic               strip_forced,
+  input  logic               force_deadline,
+  output logic               splitter_idle,
+  output logic               strip_done,
+  output logic [3:0]         sp_b_men,
+  output logic [35:0]        sp_b_addr,
+  input  logic [127:0]       b_dout,
+  output logic [1:0]         sp_t_men,
+  output logic [15:0]        sp_t_addr,
+  input  logic [63:0]        t_dout,
+  output logic               seg_valid,
+  output logic               seg_first,
+  output logic               seg_last,
+  output logic               seg_unscanned,
+  output logic [15:0]        seg_sx,
+  output logic [15:0]        seg_sy,
+  output logic [15:0]        seg_ex,
+  output logic [15:0]        seg_ey,
+  output logic [11:0]        seg_n,
+  output logic signed [25:0] seg_su,
+  output logic signed [18:0] seg_sv,
+  output logic [37:0]        seg_suu,
+  output logic [22:0]        seg_svv,
+  output logic signed [30:0] seg_suv,
+  output logic [7:0]         seg_merge_tol,
+  output logic               split_limited
+);
+
+  localparam int L = SCAN_LANES;
+
+  localparam logic [2:0] MODE_IDLE  = 3'd0;
+  localparam logic [2:0] MODE_FETCH = 3'd1;
+  localparam logic [2:0] MODE_SCAN  = 3'd2;
+  localparam logic [2:0] MODE_POP   = 3'd3;
+  localparam logic [2:0] MODE_SLOT  = 3'd4;
+
+  localparam logic [1:0] READ_NONE = 2'd0;
+  localparam logic [1:0] READ_TAIL = 2'd1;
+  localparam logic [1:0] READ_HEAD = 2'd2;
+
+  // One issue cycle of the scan engine, with its lanes and bank words
+  typedef struct packed {
+    logic [1:0]           enable;
+    logic [8:0]           word_even;
+    logic [8:0]           word_odd;
+    logic [L-1:0][9:0]    address;
+    logic [L-1:0]         present;
+    logic [L-1:0]         member;
+    logic [L-1:0]         is_g;
+    logic                 stops;
+    logic signed [11:0]   next;
+  } group_t;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  function automatic logic [15:0] edgel_x(input logic [31:0] word);
+    logic [15:0] dx;
+    if (word[15:14] == 2'd2) begin
+      dx = 16'd0;
+    end else begin
+      dx = {{11{word[20]}}, word[20:16]};
+    end
+    return {word[10:0], 4'b0000} + dx;
+  endfunction
+
+  function automatic logic [15:0] edgel_y(input logic [31:0] word, input logic [11:0] base);
+    logic [15:0] q;
+    logic [15:0] dy;
+    logic [11:0] row;
+    q = {{11{word[20]}}, word[20:16]};
+    case (word[15:14])
+      2'd0:    dy = 16'd0;
+      2'd3:    dy = -q;
+      default: dy = q;
+    endcase
+    row = base + {9'd0, word[13:11]};
+    return {row, 4'b0000} + dy;
+  endfunction
+
+  function automatic group_t build_group(input logic signed [11:0] base,
+                                         input logic reverse,
+                                         input logic [9:0] g_address,
+                                         input logic [10:0] count);
+    group_t group;
+    logic signed [11:0] lane_address;
+    logic [10*L-1:0] address;
+    logic [L-1:0] present;
+    logic [L-1:0] member;
+    logic [L-1:0] is_g;
+    logic [1:0] enable;
+    logic [8:0] word_even;
+    logic [8:0] word_odd;
+    logic in_range;
+    logic open;
+    logic stops;
+    address = '0;
+    present = '0;
+    member = '0;
+    is_g = '0;
+    enable = 2'b00;
+    word_even = 9'd0;
+    word_odd = 9'd0;
+    stops = 1'b0;
+    open = 1'b1;
+    for (int i = 0; i < L; i++) begin
+      if (reverse) begin
+        lane_address = base - 12'(i);
+      end else begin
+        lane_address = base + 12'(i);
+      end
+      in_range = (lane_address[11:10] == 2'b00);
+      address[10*i +: 10] = lane_address[9:0];
+      present[i] = open;
+      is_g[i] = in_range & (lane_address[9:0] == g_address);
+      member[i] = in_range & ({1'b0, lane_address[9:0]} < count);
+      if (open & in_range) begin
+        if (lane_address[0]) begin
+          enable[1] = 1'b1;
+          word_odd = lane_address[9:1];
+        end else begin
+          enable[0] = 1'b1;
+          word_even = lane_address[9:1];
+        end
+      end
+      stops = stops | (open & is_g[i]);
+      open = open & ~is_g[i];
+    end
+    group.enable = enable;
+    group.word_even = word_even;
+    group.word_odd = word_odd;
+    group.address = address;
+    group.present = present;
+    group.member = member;
+    group.is_g = is_g;
+    group.stops = stops;
+    if (reverse) begin
+      group.next = base - 12'(L);
+    end else begin
+      group.next = base + 12'(L);
+    end
+    return group;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  logic [2:0]  mode;
+  logic [1:0]  phase;
+  logic [7:0]  chain;
+  logic        last_slot;
+  logic        slot_kept;
+  logic [9:0]  slot_head;
+  logic        deadline;
+  logic [13:0] budget_left;
+  logic        pending;
+  logic        chain_first;
+  logic        f_valid;
+  logic [3:0]  token;
+
+  logic        buffer;
+  logic [10:0] edgel_count;
+  logic [7:0]  chain_count;
+  logic [11:0] base_row;
+  logic [7:0]  split_tol;
+  logic [15:0] tol_square;
+  logic [7:0]  merge_tol;
+
+  logic [9:0]  f_address;
+  logic        f_reverse;
+  logic [15:0] f_x;
+  logic [15:0] f_y;
+  logic [9:0]  g_address;
+  logic        g_reverse;
+  logic [15:0] g_x;
+  logic [15:0] g_y;
+  logic [15:0] h_x;
+  logic [15:0] h_y;
+  logic [9:0]  m_address;
+  logic        m_reverse;
+  logic [15:0] m_x;
+  logic [15:0] m_y;
+
+  logic [9:0]  stack_address [16];
+  logic        stack_reverse [16];
+  logic [15:0] stack_x [16];
+  logic [15:0] stack_y [16];
+  logic [4:0]  depth;
+  logic        empty;
+  logic        full;
+
+  logic signed [11:0] scan_address;
+  logic               scan_reverse;
+  logic               g_issued;
+  logic               scan_start;
+
+  logic               issued_valid;
+  logic               issued_uncond;
+  logic               issued_first;
+  logic               issued_head;
+  logic               issued_reverse;
+  logic               issued_buffer;
+  logic [L-1:0][9:0]  issued_address;
+  logic [L-1:0]       issued_present;
+  logic [L-1:0]       issued_member;
+  logic [L-1:0]       issued_is_g;
+
+  logic               returning_valid;
+  logic               returning_uncond;
+  logic               returning_first;
+  logic               returning_head;
+  logic               returning_reverse;
+  logic               returning_buffer;
+  logic [L-1:0][9:0]  returning_address;
+  logic [L-1:0]       returning_present;
+  logic [L-1:0]       returning_member;
+  logic [L-1:0]       returning_is_g;
+
+  logic [2:0]  prev_row;
+  logic [10:0] prev_col;
+  logic [9:0]  prev_link;
+  logic        prev_link_reverse;
+
+  logic [1:0]  read1_kind;
+  logic [1:0]  read1_bank;
+  logic [1:0]  read2_kind;
+  logic [1:0]  read2_bank;
+
+  group_t      cand_split;
+  group_t      cand_pop;
+
+  logic [25:0]        dmax;
+  logic [51:0]        dmax_square;
+  logic [11:0]        sum_n;
+  logic signed [25:0] sum_u;
+  logic signed [18:0] sum_v;
+  logic [37:0]        sum_uu;
+  logic [22:0]        sum_vv;
+  logic signed [30:0] sum_uv;
+
+  logic signed [16:0] chord_x;
+  logic signed [8:0]  chord_y;
+  logic [33:0]        chord_square;
+  logic [49:0]        threshold;
+
+  // ---------------------------------------------------------------------------
+  // Common events
+  // ---------------------------------------------------------------------------
+  logic        strip_start;
+  logic        start_deadline;
+  logic        in_fetch;
+  logic        in_scan;
+  logic        in_pop;
+  logic        in_slot;
+  logic        decision;
+  logic        scan_active;
+  logic        last_chain;
+  logic [7:0]  next_chain;
+  logic [31:0] t_word;
+  logic        t_kept;
+  logic        fetch_check;
+  logic        greater;
+  logic        take_split;
+  logic        decision_split;
+  logic        decision_accept;
+  logic        decision_pop;
+  logic        decision_issue;
+  logic        chain_done;
+  logic        abandon;
+  logic        flush_enter;
+  logic        pop_emit;
+  logic        done_now;
+
+  assign splitter_idle = (mode == MODE_IDLE) & ~pending;
+  assign strip_start = strip_valid & splitter_idle;
+  assign start_deadline = strip_forced | (strip_budget == 14'd0);
+  assign in_fetch = (mode == MODE_FETCH);
+  assign in_scan = (mode == MODE_SCAN);
+  assign in_pop = (mode == MODE_POP);
+  assign in_slot = (mode == MODE_SLOT);
+  assign decision = in_scan & token[3];
+  assign scan_active = in_scan & ~token[3];
+  assign last_chain = (chain == chain_count);
+  assign next_chain = chain + 8'd1;
+  assign t_word = buffer ? t_dout[63:32] : t_dout[31:0];
+  assign t_kept = t_word[31] & (t_word[9:0] != t_word[19:10]);
+  assign fetch_check = in_fetch & (phase == 2'd2);
+  assign empty = (depth == 5'd0);
+  assign full = depth[4];
+
+  // decision cycle: compare of registered operands, then select only
+  assign greater = (dmax_square > {2'b00, threshold});
+  assign take_split = greater & ~full;
+  assign decision_split = decision & ~deadline & take_split;
+  assign decision_accept = decision & (deadline | ~take_split);
+  assign decision_pop = decision_accept & ~deadline & ~empty;
+  assign chain_done = decision_accept & ~deadline & empty;
+  assign decision_issue = ~deadline & (take_split | ~empty);
+
+  assign abandon = scan_active & deadline;
+  assign flush_enter = abandon | (decision & deadline);
+  assign pop_emit = in_pop & (phase == 2'd1);
+
+  // ---------------------------------------------------------------------------
+  // Strip settings
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (strip_start) begin
+      buffer <= strip_buf;
+      edgel_count <= strip_edgels;
+      chain_count <= strip_chains;
+      base_row <= strip_base;
+      split_tol <= strip_split_tol;
+      merge_tol <= strip_merge_tol;
+    end
+    tol_square <= split_tol * split_tol;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Budget and deadline
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deadline <= 1'b0;
+      budget_left <= 14'd0;
+    end else if (strip_start) begin
+      deadline <= strip_forced | (strip_budget <= 14'd1) | force_deadline;
+      budget_left <= (strip_budget == 14'd0) ? 14'd0 : strip_budget - 14'd1;
+    end else if (mode == MODE_IDLE) begin
+      deadline <= 1'b0;
+    end else begin
+      deadline <= deadline | (budget_left == 14'd1) | force_deadline;
+      if (budget_left != 14'd0) begin
+        budget_left <= budget_left - 14'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Strip sequence
+  // ---------------------------------------------------------------------------
+  assign done_now = (strip_start & (strip_chains == 8'd0))
+                  | (fetch_check & ~t_kept & last_chain)
+                  | (flush_enter & empty & last_chain)
+                  | (chain_done & last_chain)
+                  | (pop_emit & (depth == 5'd1) & last_chain)
+                  | (in_slot & (phase == 2'd1) & last_slot);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_IDLE;
+      phase <= 2'd0;
+      chain <= 8'd0;
+      last_slot <= 1'b0;
+    end else if (strip_start) begin
+      chain <= 8'd1;
+      phase <= 2'd0;
+      last_slot <= 1'b0;
+      if (strip_chains == 8'd0) begin
+        mode <= MODE_IDLE;
+      end else if (start_deadline) begin
+        mode <= MODE_SLOT;
+      end else begin
+        mode <= MODE_FETCH;
+      end
+    end else begin
+      case (mode)
+        MODE_FETCH: begin
+          if (fetch_check & ~t_kept & last_chain) begin
+            mode <= MODE_IDLE;
+          end else if (fetch_check & ~t_kept & deadline) begin
+            // the check cycle of a chain that is not kept is the next chain's fetch
+            mode <= MODE_SLOT;
+            chain <= next_chain;
+            phase <= 2'd0;
+          end else if (deadline) begin
+            mode <= MODE_SLOT;
+            phase <= 2'd0;
+          end else if (phase != 2'd2) begin
+            phase <= phase + 2'd1;
+          end else if (t_kept) begin
+            mode <= MODE_SCAN;
+          end else begin
+            chain <= next_chain;
+            phase <= 2'd1;
+          end
+        end
+        MODE_SCAN: begin
+          if (flush_enter) begin
+            phase <= 2'd0;
+            if (empty & last_chain) begin
+              mode <= MODE_IDLE;
+            end else begin
+              mode <= MODE_POP;
+            end
+          end else if (chain_done) begin
+            if (last_chain) begin
+              mode <= MODE_IDLE;
+            end else begin
+              mode <= MODE_FETCH;
+              chain <= next_chain;
+              phase <= 2'd1;
+            end
+          end
+        end
+        MODE_POP: begin
+          if (phase == 2'd0) begin
+            if (empty) begin
+              mode <= MODE_SLOT;
+              chain <= next_chain;
+            end else begin
+              phase <= 2'd1;
+            end
+          end else begin
+            phase <= 2'd0;
+            if ((depth == 5'd1) & last_chain) begin
+              mode <= MODE_IDLE;
+            end
+          end
+        end
+        MODE_SLOT: begin
+          phase <= phase + 2'd1;
+          if ((phase == 2'd1) & last_slot) begin
+            mode <= MODE_IDLE;
+          end
+          if (phase == 2'd3) begin
+            if (last_chain) begin
+              last_slot <= 1'b1;
+            end else begin
+              chain <= next_chain;
+            end
+          end
+        end
+        default: begin
+          mode <= MODE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_kept <= 1'b0;
+    end else if (in_slot & (phase == 2'd2)) begin
+      slot_kept <= t_kept & ~last_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_slot & (phase == 2'd2)) begin
+      slot_head <= t_word[9:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chain table reads
+  // ---------------------------------------------------------------------------
+  logic       t_issue;
+  logic [7:0] t_address;
+
+  always_comb begin
+    t_issue = 1'b0;
+    t_address = chain;
+    if (in_fetch & (phase == 2'd0)) begin
+      t_issue = 1'b1;
+    end
+    if (fetch_check & ~deadline & ~t_kept & ~last_chain) begin
+      t_issue = 1'b1;
+      t_address = next_chain;
+    end
+    if (chain_done & ~last_chain) begin
+      t_issue = 1'b1;
+      t_address = next_chain;
+    end
+    if (in_slot & (phase == 2'd0) & ~last_slot) begin
+      t_issue = 1'b1;
+    end
+  end
+
+  assign sp_t_men = {buffer & t_issue, ~buffer & t_issue};
+  assign sp_t_addr = {t_address, t_address};
+
+  // ---------------------------------------------------------------------------
+  // Single reads for the tail and the flushed head
+  // ---------------------------------------------------------------------------
+  logic       aux_enable;
+  logic [9:0] aux_address;
+  logic [1:0] aux_kind;
+
+  always_comb begin
+    aux_enable = 1'b0;
+    aux_address = t_word[19:10];
+    aux_kind = READ_NONE;
+    if ((fetch_check & ~deadline & t_kept) | (in_slot & (phase == 2'd2) & t_kept & ~last_slot)) begin
+      aux_enable = 1'b1;
+      aux_kind = READ_TAIL;
+    end
+    if (in_slot & (phase == 2'd3) & slot_kept) begin
+      aux_enable = 1'b1;
+      aux_address = slot_head;
+      aux_kind = READ_HEAD;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_kind <= READ_NONE;
+      read2_kind <= READ_NONE;
+    end else begin
+      read1_kind <= aux_kind;
+      read2_kind <= read1_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_bank <= {buffer, aux_address[0]};
+    read2_bank <= read1_bank;
+  end
+
+  logic [31:0] read_word;
+  logic [15:0] read_x;
+  logic [15:0] read_y;
+
+  assign read_word = b_dout[{read2_bank, 5'b00000} +: 32];
+  assign read_x = edgel_x(read_word);
+  assign read_y = edgel_y(read_word, base_row);
+
+  // ---------------------------------------------------------------------------
+  // Scan return
+  // ---------------------------------------------------------------------------
+  logic [31:0]       lane_word [L];
+  logic [15:0]       lane_x [L];
+  logic [15:0]       lane_y [L];
+  logic [L-1:0]      accept;
+  logic              returning;
+  logic              head_return;
+  logic              complete;
+  logic              redirect;
+  logic              fail_first;
+  logic [15:0]       fx_now;
+  logic [15:0]       fy_now;
+  logic [15:0]       hx_now;
+  logic [15:0]       hy_now;
+
+  for (genvar i = 0; i < L; i++) begin : g_lane
+    assign lane_word[i] = b_dout[{returning_buffer, returning_address[i][0], 5'b00000} +: 32];
+    assign lane_x[i] = edgel_x(lane_word[i]);
+    assign lane_y[i] = edgel_y(lane_word[i], base_row);
+  end
+
+  assign returning = returning_valid & in_scan;
+  assign head_return = returning_head;
+
+  // run membership and redirect
+  always_comb begin
+    logic        open;
+    logic        follows;
+    logic [2:0]  last_row;
+    logic [11:0] last_col;
+    logic [11:0] lane_col;
+    accept = '0;
+    complete = 1'b0;
+    redirect = 1'b0;
+    fail_first = 1'b0;
+    open = returning;
+    last_row = prev_row;
+    last_col = {1'b0, prev_col};
+    for (int i = 0; i < L; i++) begin
+      lane_col = {1'b0, lane_word[i][10:0]};
+      if (returning_reverse) begin
+        follows = (lane_col + 12'd1 == last_col);
+      end else begin
+        follows = (lane_col == last_col + 12'd1);
+      end
+      follows = follows & returning_member[i] & (lane_word[i][13:11] == last_row);
+      if (i == 0) begin
+        follows = follows | returning_uncond;
+      end
+      if (open & returning_present[i]) begin
+        if (follows) begin
+          accept[i] = 1'b1;
+          if (returning_is_g[i]) begin
+            complete = 1'b1;
+            open = 1'b0;
+          end
+        end else begin
+          redirect = 1'b1;
+          if (i == 0) begin
+            fail_first = 1'b1;
+          end
+          open = 1'b0;
+        end
+      end
+      last_row = lane_word[i][13:11];
+      last_col = lane_col;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < L; i++) begin
+      if (accept[i]) begin
+        prev_row <= lane_word[i][13:11];
+        prev_col <= lane_word[i][10:0];
+        prev_link <= lane_word[i][30:21];
+        prev_link_reverse <= lane_word[i][31];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan issue
+  // ---------------------------------------------------------------------------
+  group_t normal_group;
+  group_t prev_group;
+  group_t lane_group;
+  group_t scan_group;
+  group_t decision_group;
+  logic   scan_issue;
+  logic   scan_direction;
+
+  assign normal_group = build_group(scan_address, scan_reverse, g_address, edgel_count);
+  assign prev_group = build_group({2'b00, prev_link}, prev_link_reverse, g_address, edgel_count);
+  assign lane_group = build_group({2'b00, lane_word[0][30:21]}, lane_word[0][31], g_address, edgel_count);
+  assign scan_group = redirect ? (fail_first ? prev_group : lane_group) : normal_group;
+  assign scan_direction = redirect ? (fail_first ? prev_link_reverse : lane_word[0][31]) : scan_reverse;
+  assign scan_issue = scan_active & (redirect | ~g_issued);
+  assign decision_group = take_split ? cand_split : cand_pop;
+
+  always_ff @(posedge clk) begin
+    cand_split <= build_group({2'b00, f_address}, f_reverse, m_address, edgel_count);
+    cand_pop <= build_group({2'b00, g_address}, g_reverse, stack_address[0], edgel_count);
+  end
+
+  // chain banks: the decision cycle only selects between the candidates
+  logic [1:0] bank_enable;
+  logic [8:0] bank_word_even;
+  logic [8:0] bank_word_odd;
+
+  always_comb begin
+    if (decision) begin
+      bank_enable = decision_issue ? decision_group.enable : 2'b00;
+      bank_word_even = decision_group.word_even;
+      bank_word_odd = decision_group.word_odd;
+    end else if (scan_issue) begin
+      bank_enable = scan_group.enable;
+      bank_word_even = scan_group.word_even;
+      bank_word_odd = scan_group.word_odd;
+    end else begin
+      bank_enable = {aux_enable & aux_address[0], aux_enable & ~aux_address[0]};
+      bank_word_even = aux_address[9:1];
+      bank_word_odd = aux_address[9:1];
+    end
+  end
+
+  assign sp_b_men = {buffer ? bank_enable : 2'b00, buffer ? 2'b00 : bank_enable};
+  assign sp_b_addr = {bank_word_odd, bank_word_even, bank_word_odd, bank_word_even};
+
+  // scan engine state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_issued <= 1'b1;
+      scan_start <= 1'b0;
+    end else if (fetch_check & ~deadline & t_kept) begin
+      g_issued <= 1'b0;
+      scan_start <= 1'b1;
+    end else if (decision) begin
+      g_issued <= decision_group.stops;
+      scan_start <= 1'b0;
+    end else if (scan_issue) begin
+      g_issued <= scan_group.stops;
+      scan_start <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_check) begin
+      scan_address <= {2'b00, t_word[9:0]};
+      scan_reverse <= (t_word[30:20] == 11'd2047);
+    end else if (decision) begin
+      scan_address <= decision_group.next;
+      scan_reverse <= take_split ? f_reverse : g_reverse;
+    end else if (scan_issue) begin
+      scan_address <= scan_group.next;
+      scan_reverse <= scan_direction;
+    end
+  end
+
+  // lanes in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      issued_head <= 1'b0;
+      returning_valid <= 1'b0;
+      returning_head <= 1'b0;
+    end else begin
+      issued_valid <= scan_issue | (decision & decision_issue);
+      issued_head <= scan_issue & scan_start;
+      returning_valid <= issued_valid & ~(scan_active & redirect);
+      returning_head <= issued_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision) begin
+      issued_uncond <= 1'b1;
+      issued_first <= 1'b1;
+      issued_reverse <= take_split ? f_reverse : g_reverse;
+      issued_address <= decision_group.address;
+      issued_present <= decision_group.present;
+      issued_member <= decision_group.member;
+      issued_is_g <= decision_group.is_g;
+    end else begin
+      issued_uncond <= redirect | scan_start;
+      issued_first <= scan_start;
+      issued_reverse <= scan_direction;
+      issued_address <= scan_group.address;
+      issued_present <= scan_group.present;
+      issued_member <= scan_group.member;
+      issued_is_g <= scan_group.is_g;
+    end
+    issued_buffer <= buffer;
+    returning_uncond <= issued_uncond;
+    returning_first <= issued_first;
+    returning_reverse <= issued_reverse;
+    returning_buffer <= issued_buffer;
+    returning_address <= issued_address;
+    returning_present <= issued_present;
+    returning_member <= issued_member;
+    returning_is_g <= issued_is_g;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token <= 4'd0;
+    end else if (in_scan) begin
+      token <= {token[2:0], complete};
+    end else begin
+      token <= 4'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment end points
+  // ---------------------------------------------------------------------------
+  assign fx_now = head_return ? lane_x[0] : f_x;
+  assign fy_now = head_return ? lane_y[0] : f_y;
+  assign hx_now = head_return ? lane_x[0] : h_x;
+  assign hy_now = head_return ? lane_y[0] : h_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_valid <= 1'b0;
+    end else if (fetch_check) begin
+      f_valid <= 1'b0;
+    end else if (head_return) begin
+      f_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_check) begin
+      f_address <= t_word[9:0];
+      f_reverse <= (t_word[30:20] == 11'd2047);
+    end else if (decision_pop) begin
+      f_address <= g_address;
+      f_reverse <= g_reverse;
+    end
+    if (head_return) begin
+      f_x <= lane_x[0];
+      f_y <= lane_y[0];
+      h_x <= lane_x[0];
+      h_y <= lane_y[0];
+    end else if (decision_pop) begin
+      f_x <= g_x;
+      f_y <= g_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_check) begin
+      g_address <= t_word[19:10];
+      g_reverse <= 1'b0;
+    end else if (decision_split) begin
+      g_address <= m_address;
+      g_reverse <= m_reverse;
+    end else if (decision_pop | pop_emit) begin
+      g_address <= stack_address[0];
+      g_reverse <= stack_reverse[0];
+    end
+    if (read2_kind == READ_TAIL) begin
+      g_x <= read_x;
+      g_y <= read_y;
+    end else if (decision_split) begin
+      g_x <= m_x;
+      g_y <= m_y;
+    end else if (decision_pop | pop_emit) begin
+      g_x <= stack_x[0];
+      g_y <= stack_y[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stack of pending end points
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth <= 5'd0;
+    end else if (strip_start) begin
+      depth <= 5'd0;
+    end else if (decision_split) begin
+      depth <= depth + 5'd1;
+    end else if (decision_pop | pop_emit) begin
+      depth <= depth - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_split) begin
+      stack_address[0] <= g_address;
+      stack_reverse[0] <= g_reverse;
+      stack_x[0] <= g_x;
+      stack_y[0] <= g_y;
+      for (int i = 1; i < 16; i++) begin
+        stack_address[i] <= stack_address[i-1];
+        stack_reverse[i] <= stack_reverse[i-1];
+        stack_x[i] <= stack_x[i-1];
+        stack_y[i] <= stack_y[i-1];
+      end
+    end else if (decision_pop | pop_emit) begin
+      for (int i = 0; i < 15; i++) begin
+        stack_address[i] <= stack_address[i+1];
+        stack_reverse[i] <= stack_reverse[i+1];
+        stack_x[i] <= stack_x[i+1];
+        stack_y[i] <= stack_y[i+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chord and tolerance
+  // ---------------------------------------------------------------------------
+  logic [16:0] chord_dy;
+
+  assign chord_dy = {1'b0, g_y} - {1'b0, fy_now};
+
+  always_ff @(posedge clk) begin
+    logic signed [33:0] wide_x;
+    logic signed [33:0] wide_y;
+    wide_x = 34'(chord_x);
+    wide_y = 34'(chord_y);
+    chord_x <= $signed({1'b0, g_x}) - $signed({1'b0, fx_now});
+    chord_y <= chord_dy[8:0];
+    chord_square <= wide_x * wide_x + wide_y * wide_y;
+    threshold <= tol_square * chord_square;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane stage 1: differences to F and H
+  // ---------------------------------------------------------------------------
+  logic [L-1:0]              lane_accept;
+  logic                      lane_first;
+  logic signed [16:0]        lane_dx [L];
+  logic signed [8:0]         lane_dy [L];
+  logic signed [14:0]        lane_u [L];
+  logic signed [6:0]         lane_v [L];
+  logic [15:0]               lane_px [L];
+  logic [15:0]               lane_py [L];
+  logic [9:0]                lane_address [L];
+  logic                      lane_reverse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_accept <= '0;
+      lane_first <= 1'b0;
+    end else begin
+      lane_accept <= accept;
+      lane_first <= returning & returning_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [16:0] difference_x;
+    logic [16:0] difference_y;
+    logic [16:0] offset_x;
+    logic [16:0] offset_y;
+    for (int i = 0; i < L; i++) begin
+      difference_x = {1'b0, lane_x[i]} - {1'b0, fx_now};
+      difference_y = {1'b0, lane_y[i]} - {1'b0, fy_now};
+      offset_x = {1'b0, lane_x[i]} - {1'b0, hx_now};
+      offset_y = {1'b0, lane_y[i]} - {1'b0, hy_now};
+      lane_dx[i] <= difference_x;
+      lane_dy[i] <= difference_y[8:0];
+      lane_u[i] <= offset_x[16:2];
+      lane_v[i] <= offset_y[8:2];
+      lane_px[i] <= lane_x[i];
+      lane_py[i] <= lane_y[i];
+      lane_address[i] <= returning_address[i];
+    end
+    lane_reverse <= returning_reverse;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane stage 2: cross products and moment products
+  // ---------------------------------------------------------------------------
+  logic [L-1:0]              product_accept;
+  logic                      product_first;
+  logic signed [26:0]        cross_product [L];
+  logic signed [26:0]        cross_negative [L];
+  logic [28:0]               product_uu [L];
+  logic [12:0]               product_vv [L];
+  logic signed [21:0]        product_uv [L];
+  logic signed [14:0]        product_u [L];
+  logic signed [6:0]         product_v [L];
+  logic [15:0]               product_px [L];
+  logic [15:0]               product_py [L];
+  logic [9:0]                product_address [L];
+  logic                      product_reverse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_accept <= '0;
+      product_first <= 1'b0;
+    end else begin
+      product_accept <= lane_accept;
+      product_first <= lane_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [26:0] along;
+    logic signed [26:0] across;
+    logic signed [26:0] wide_chord_x;
+    logic signed [26:0] wide_chord_y;
+    logic signed [26:0] wide_dx;
+    logic signed [26:0] wide_dy;
+    logic signed [29:0] wide_u;
+    logic signed [29:0] wide_v;
+    logic signed [29:0] square_u;
+    logic signed [29:0] square_v;
+    logic signed [29:0] mixed;
+    wide_chord_x = 27'(chord_x);
+    wide_chord_y = 27'(chord_y);
+    for (int i = 0; i < L; i++) begin
+      wide_dx = 27'(lane_dx[i]);
+      wide_dy = 27'(lane_dy[i]);
+      wide_u = 30'(lane_u[i]);
+      wide_v = 30'(lane_v[i]);
+      along = wide_chord_x * wide_dy;
+      across = wide_chord_y * wide_dx;
+      square_u = wide_u * wide_u;
+      square_v = wide_v * wide_v;
+      mixed = wide_u * wide_v;
+      cross_product[i] <= along - across;
+      cross_negative[i] <= across - along;
+      product_uu[i] <= square_u[28:0];
+      product_vv[i] <= square_v[12:0];
+      product_uv[i] <= mixed[21:0];
+      product_u[i] <= lane_u[i];
+      product_v[i] <= lane_v[i];
+      product_px[i] <= lane_px[i];
+      product_py[i] <= lane_py[i];
+      product_address[i] <= lane_address[i];
+    end
+    product_reverse <= lane_reverse;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane stage 3: farthest edgel and moment sums
+  // ---------------------------------------------------------------------------
+  logic [25:0]        distance [L];
+  logic [L-1:0]       wins;
+  logic [25:0]        dmax_base;
+
+  always_comb begin
+    for (int i = 0; i < L; i++) begin
+      distance[i] = cross_product[i][26] ? cross_negative[i][25:0] : cross_product[i][25:0];
+    end
+    dmax_base = product_first ? 26'd0 : dmax;
+    wins = '0;
+    for (int i = 0; i < L; i++) begin
+      wins[i] = product_accept[i] & (distance[i] > dmax_base);
+      for (int j = 0; j < L; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] & ~(product_accept[j] & (distance[j] >= distance[i]));
+        end
+        if (j > i) begin
+          wins[i] = wins[i] & ~(product_accept[j] & (distance[j] > distance[i]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_first) begin
+      dmax <= dmax_base;
+    end
+    for (int i = 0; i < L; i++) begin
+      if (wins[i]) begin
+        dmax <= distance[i];
+        m_address <= product_address[i];
+        m_reverse <= product_reverse;
+        m_x <= product_px[i];
+        m_y <= product_py[i];
+      end
+    end
+    dmax_square <= dmax * dmax;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [11:0]        add_n;
+    logic signed [25:0] add_u;
+    logic signed [18:0] add_v;
+    logic [37:0]        add_uu;
+    logic [22:0]        add_vv;
+    logic signed [30:0] add_uv;
+    add_n = product_first ? 12'd0 : sum_n;
+    add_u = product_first ? 26'sd0 : sum_u;
+    add_v = product_first ? 19'sd0 : sum_v;
+    add_uu = product_first ? 38'd0 : sum_uu;
+    add_vv = product_first ? 23'd0 : sum_vv;
+    add_uv = product_first ? 31'sd0 : sum_uv;
+    for (int i = 0; i < L; i++) begin
+      if (product_accept[i]) begin
+        add_n = add_n + 12'd1;
+        add_u = add_u + 26'(product_u[i]);
+        add_v = add_v + 19'(product_v[i]);
+        add_uu = add_uu + 38'(product_uu[i]);
+        add_vv = add_vv + 23'(product_vv[i]);
+        add_uv = add_uv + 31'(product_uv[i]);
+      end
+    end
+    sum_n <= add_n;
+    sum_u <= add_u;
+    sum_v <= add_v;
+    sum_uu <= add_uu;
+    sum_vv <= add_vv;
+    sum_uv <= add_uv;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment output
+  // ---------------------------------------------------------------------------
+  logic emit_decision;
+  logic emit_abandon;
+  logic emit_pending;
+  logic emit_pop;
+  logic emit_slot;
+
+  assign emit_decision = decision_accept;
+  assign emit_abandon = abandon & (f_valid | head_return);
+  assign emit_pending = pending & head_return;
+  assign emit_pop = pop_emit;
+  assign emit_slot = (read2_kind == READ_HEAD);
+
+  // an abandoned first scan waits for the head edgel it has already issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (abandon & ~f_valid & ~head_return) begin
+      pending <= 1'b1;
+    end else if (head_return) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_first <= 1'b0;
+    end else if (fetch_check) begin
+      chain_first <= 1'b1;
+    end else if (emit_decision | abandon) begin
+      chain_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_valid <= 1'b0;
+      seg_first <= 1'b0;
+      seg_last <= 1'b0;
+      seg_unscanned <= 1'b0;
+      split_limited <= 1'b0;
+      strip_done <= 1'b0;
+    end else begin
+      seg_valid <= emit_decision | emit_abandon | emit_pending | emit_pop | emit_slot;
+      split_limited <= (emit_decision & greater) | emit_abandon | emit_pending | emit_pop | emit_slot;
+      strip_done <= done_now;
+      if (emit_decision | emit_abandon) begin
+        seg_first <= chain_first;
+        seg_last <= empty;
+        seg_unscanned <= ~emit_decision;
+      end else if (emit_pop) begin
+        seg_first <= 1'b0;
+        seg_last <= (depth == 5'd1);
+        seg_unscanned <= 1'b1;
+      end else begin
+        seg_first <= 1'b1;
+        seg_last <= 1'b1;
+        seg_unscanned <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_merge_tol <= merge_tol;
+    if (emit_pop) begin
+      seg_sx <= g_x;
+      seg_sy <= g_y;
+      seg_ex <= stack_x[0];
+      seg_ey <= stack_y[0];
+    end else if (emit_slot) begin
+      seg_sx <= read_x;
+      seg_sy <= read_y;
+      seg_ex <= g_x;
+      seg_ey <= g_y;
+    end else begin
+      seg_sx <= fx_now;
+      seg_sy <= fy_now;
+      seg_ex <= g_x;
+      seg_ey <= g_y;
+    end
+    if (emit_decision) begin
+      seg_n <= sum_n;
+      seg_su <= sum_u;
+      seg_sv <= sum_v;
+      seg_suu <= sum_uu;
+      seg_svv <= sum_vv;
+      seg_suv <= sum_uv;
+    end else begin
+      seg_n <= 12'd0;
+      seg_su <= 26'sd0;
+      seg_sv <= 19'sd0;
+      seg_suu <= 38'd0;
+      seg_svv <= 23'd0;
+      seg_suv <= 31'sd0;
+    end
+  end
+
+endmodule
