@@ -1,0 +1,576 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Edgel linker specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+Edgel linker (edgel_linker) datasheet
+=====================================
+
+1 Design
+========
+
+The edgel linker turns the sensor's pixel stream into polylines for the
+gauging unit. Pixels arrive on the west edge on rx_clk and cross into core_clk
+through an asynchronous FIFO. A separable 5x5 Gaussian-derivative filter gives
+the gradients, and non-maximum suppression with a parabolic fit reduces them
+to edgels with a position to 1/16 pixel. The chainer links the edgels of each
+8-row strip into chains, the splitter approximates each kept chain by a
+polyline, a merge pass joins segments that fit one line, and the formatter
+sends the vertices out of the east edge.
+
+The block is one flat level in IHP SG13G2 with 14 single-port SRAMs. It runs
+at 118 MHz at the slow corner (1.08 V, 125 C) and is signed off in two modes,
+``func`` and ``shift``.
+
+The units are listed in the following table.
+
+=================  ===================  ==========================================================  ==========
+Unit               Module               Function                                                    SRAMs
+=================  ===================  ==========================================================  ==========
+Pixel crossing     pixel_cdc            Gray-pointer FIFO, 16 x 10 bits, rx_clk to core_clk
+Configuration      config_decoder       packet and frame parsing, settings, input faults
+Filter             derivative_filter    separable 5x5 gx and gy, one pixel per clock                P0 to P3
+Localizer          edgel_localizer      magnitude, sector, non-maximum suppression, offset          M0, M1
+Chainer            edgel_chainer        runs, label lookup, chain table, links, hysteresis          L
+Splitter           polyline_splitter    segment loop, 16-deep stack, scan lanes, moments            B0 to B3, T0, T1 (read)
+Merger             segment_merger       total-least-squares merge test
+Formatter          vertex_formatter     vertex FIFO, AXI4-Stream output, status flags               F
+=================  ===================  ==========================================================  ==========
+
+The chain banks B0 to B3 and chain tables T0 and T1 stand in the top level,
+where a 2:1 address mux gives each strip buffer to the chainer or the splitter.
+
+2 Ports
+=======
+
+The ports are listed in the following table. Every output is driven from a
+flop.
+
+=====================  ====  =====  =======  ====  ===================================================
+Port                   Dir   Width  Clock    Edge  Use
+=====================  ====  =====  =======  ====  ===================================================
+rx_clk                 in    1               west  100 MHz, asynchronous to core_clk
+rx_rst_n               in    1               west  rx_clk domain reset, asserted low
+pixel_tdata            in    8      rx_clk   west  pixel or configuration byte
+pixel_tvalid           in    1      rx_clk   west  beat valid, no backpressure
+pixel_tuser            in    1      rx_clk   west  start of frame, or packet marker with pixel_tlast
+pixel_tlast            in    1      rx_clk   west  end of row, end of packet, or packet marker
+core_clk               in    1               east  118 MHz
+core_rst_n             in    1               east  core_clk domain reset, asserted low
+vertex_tdata           out   32     core_clk east  x in bits 15:0, y in bits 31:16, both unsigned 12.4
+vertex_tvalid          out   1      core_clk east  beat valid, the sink always accepts
+vertex_tlast           out   1      core_clk east  last vertex of a polyline
+status_overflow        out   1      core_clk east  sticky, see section 5
+status_split_limited   out   1      core_clk east  sticky
+status_config_error    out   1      core_clk east  sticky
+status_frame_error     out   1      core_clk east  sticky
+test_mode              in    1               south 0 in func, 1 in shift; bypasses the reset synchronizers
+scan_en                in    1               south shift enable and clock gate test enable
+scan_in                in    8               south scan chain inputs
+scan_out               out   8               south scan chain outputs
+=====================  ====  =====  =======  ====  ===================================================
+
+Input ports are driven by ``sg13g2_buf_4`` and outputs load 20 fF. In ``func``
+the pixel inputs arrive 4.5 ns after rx_clk, vertices must be valid 3.8 ns
+and status flags 4.6 ns before core_clk, each counted from the mean clock
+arrival at the port registers. Every other budget is half the period.
+
+3 Input stream
+==============
+
+3.1 Beat kinds
+--------------
+
+Every beat with pixel_tvalid high is classified by pixel_tuser and
+pixel_tlast as shown below.
+
+===========  ===========  ==============================================
+pixel_tuser  pixel_tlast  Beat
+===========  ===========  ==============================================
+1            1            packet marker, a configuration packet follows
+1            0            start of frame, pixel (0, 0) of a new frame
+0            x            pixel, or packet byte inside a packet
+===========  ===========  ==============================================
+
+3.2 Configuration packet
+------------------------
+
+A packet is a marker beat followed by exactly ten body bytes, the last of
+which carries pixel_tlast. A marker is accepted in every input state, so the
+first packet after a reset takes effect even though the input is waiting for a
+start of frame. The body is given in the following table. Multi-byte fields
+are sent low byte first.
+
+=====  =====================  ========================================
+Byte   Field                  Valid values
+=====  =====================  ========================================
+B0     body length            10
+B1-B2  frame height H         multiple of 8, 8 to 4,096
+B3-B4  row length W           multiple of 4, 256 to 2,048
+B5     low threshold          0 to 255
+B6     strong threshold       0 to 255
+B7     split tolerance        0 to 255, in 1/16 pixel
+B8     merge tolerance        0 to 255, in 1/16 pixel
+B9     reserved               bits 4:0 are kept for the minimum segment length
+=====  =====================  ========================================
+
+A packet is staged only when its tenth body byte carries pixel_tlast, no
+earlier byte does, B0 is 10 and H and W are valid. Otherwise
+status_config_error is set and the staged settings are kept. A start of frame
+or another marker inside a packet ends it as an error. The start of frame then
+begins a frame, and the marker begins a new packet. B9 is stored with the
+settings and has no effect in this revision.
+
+Staged settings become the frame's settings at each start of frame and travel
+with its data. The filter and localizer switch at the frame's first row as it
+reaches each of them, and the chainer copies the tolerances, the row length
+and the reserved byte into the register set of every strip buffer that it
+opens, so every strip is split and merged under the settings of its own frame.
+After a core reset the settings are H = 1,024, W = 2,048, low threshold 16,
+strong threshold 48, both tolerances 16 (one pixel) and B9 = 0.
+
+A frame height that is not a multiple of 8 is an error because the strip
+latency of section 6 assumes that the next strip has eight rows. With H = 1,025
+the next strip would be one row, and its last pixel would arrive with the
+row that completes the strip above it.
+
+3.3 Frames
+----------
+
+A frame is H rows of exactly W pixels. Each row ends with pixel_tlast on its
+pixel W-1, and the first pixel of row 0 is the start of frame. After the last
+pixel of row H-1 the input waits for the next start of frame or marker. Other
+beats received while waiting are discarded.
+
+A frame ends early in the cases below. Each sets status_frame_error, closes
+the open strip as described in section 6.5, and returns the input to the wait
+for a start of frame.
+
+- A start of frame while rows are still expected. It also begins the new frame.
+- pixel_tlast on a pixel before W-1, or no pixel_tlast on pixel W-1. The pixel
+  that breaks the rule is discarded.
+- A marker while rows are still expected. The packet is then parsed normally.
+- rx_rst_n while rows are expected. Beats still in the crossing FIFO are lost.
+
+4 Processing
+============
+
+4.1 Filter
+----------
+
+For each column x and row y of at least 4, the five rows y-4 to y are combined
+vertically, with p the 8-bit pixel.
+
+.. code-block:: text
+
+   sv(x) = p[y-4][x] + 4 p[y-3][x] + 6 p[y-2][x] + 4 p[y-1][x] + p[y][x]
+   dv(x) = -p[y-4][x] - 2 p[y-3][x] + 2 p[y-1][x] + p[y][x]
+
+The gradient at the centre pixel (x-2, y-2) then follows from five columns.
+The shift is arithmetic, so it rounds toward minus infinity, and both results
+fit 12-bit two's complement.
+
+.. code-block:: text
+
+   gx = (-sv(x-4) - 2 sv(x-3) + 2 sv(x-1) + sv(x)) >>> 4
+   gy = (dv(x-4) + 4 dv(x-3) + 6 dv(x-2) + 4 dv(x-1) + dv(x)) >>> 4
+
+The row buffers P0 to P3 hold the four previous rows, four pixels to a word.
+Each macro sees one read and at most one write per four pixels.
+
+4.2 Localizer
+-------------
+
+The magnitude is m = abs(gx) + abs(gy). The sector and the neighbours that
+non-maximum suppression compares are given in the following table, with
+ax = abs(gx) and ay = abs(gy), tested in order.
+
+======  ========================================  ================  ================
+Sector  Condition                                 Minus neighbour   Plus neighbour
+======  ========================================  ================  ================
+0       32 ay <= 13 ax                            (x-1, y)          (x+1, y)
+2       32 ax <= 13 ay                            (x, y-1)          (x, y+1)
+1       gx and gy of the same sign                (x-1, y-1)        (x+1, y+1)
+3       otherwise                                 (x-1, y+1)        (x+1, y-1)
+======  ========================================  ================  ================
+
+An edgel stands at (x, y) for 3 <= x <= W-4 and 3 <= y <= H-4 when its
+magnitude m0 is greater than the minus neighbour's, at least the plus
+neighbour's, and at least four times the low threshold. It is strong when m0
+is at least four times the strong threshold. The three border rows and
+columns on each side give no edgels, so the last strip of a frame is complete
+when the frame's last row has passed the localizer.
+
+The sub-pixel offset in 1/16 pixel is q = sign(num) * floor(8 abs(num) / den),
+with num = m_plus - m_minus and den = 2 m0 - m_minus - m_plus. It lies in -8
+to 8 and is applied along the sector: (q, 0), (q, q), (0, q) and (q, -q) for
+sectors 0 to 3. The edgel's position in 12.4 is X = 16 x + dx and
+Y = 16 y + dy.
+
+Edgel (x, y) is decided when pixel (x+3, y+3) has been received. After an
+early end of frame the frame therefore yields exactly the edgels whose pixel
+(x+3, y+3) arrived.
+
+4.3 Chainer
+-----------
+
+Strip N holds the edgel rows 8N to 8N+7 of its frame. Strips are independent,
+so a chain never crosses a strip boundary. A strip buffer holds 1,024 edgels
+in arrival order and 255 chains numbered 1 to 255 in creation order.
+
+A run is a maximal set of edgels in one row at consecutive columns, and it
+occupies consecutive addresses in column order. The label row L holds, for
+the previous row, a chain number at every attachable end and 0 elsewhere. A
+chain's tail is attachable, and so are both ends of a chain created in the
+previous row, whose head may also take the next run. In the first row of a
+strip every run starts a new chain.
+
+A run with columns a to b is joined to a chain by these steps.
+
+1. The left candidate is the first of the columns a, a-1 and a+1 whose label
+   is a chain that exists in this strip and has not taken a run in this row.
+   The right candidate is the first of b, b+1 and b-1 by the same test.
+2. Of two candidates the one nearer its end of the run wins, and on a tie the
+   left one. With no candidate the run starts a new chain.
+3. The touching end is the run's scan-first edgel, so the run is scanned
+   forward when it touches at a and reversed when it touches at b.
+4. A touch at the chain's tail links the old tail to the run. A touch at the
+   head of a single-run chain reverses that run first, so its old tail becomes
+   the head, and links the old head to the run.
+5. The run's scan-last edgel becomes the tail, the strong flag is the OR over
+   the chain, and the label row gets the chain at the new tail only.
+
+A new chain gets its label at both ends of its run. When a strip already
+holds 255 chains, a run that needs a new chain joins none and
+status_overflow is set. Edgels beyond the 1,024th of a strip are dropped and
+set status_overflow. A chain is kept when it holds a strong edgel and at
+least two edgels.
+
+The chain bank word is given in the following table. The chainer writes bits
+20:0 with the edgel and bits 31:21 later with a masked link write.
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+10:0     column x
+13:11    row in strip
+15:14    sector
+20:16    offset q, two's complement
+30:21    link, the scan-first address of the chain's next run
+31       link_reverse, the next run is scanned toward lower addresses
+=======  ========================================================
+
+Address a of strip buffer k is word a >> 1 of bank B(2k + (a & 1)), so two
+neighbouring addresses always lie in different macros and two lanes can be read
+in one cycle. The chain table word, addressed by the chain number, is given in
+the following table.
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+9:0      head address
+19:10    tail address
+30:20    tail column while the chain has one run, then 2046 (head scanned forward) or 2047 (head scanned reversed)
+31       strong
+=======  ========================================================
+
+Columns 2046 and 2047 never hold an edgel, so the two markers cannot be
+mistaken for a tail column.
+
+4.4 Splitter
+------------
+
+The splitter takes the kept chains of a strip in order and splits each by the
+maximum perpendicular distance from the chord, with an explicit 16-entry stack
+of end points. For the segment from F to G it scans every edgel from F to G,
+computes the cross product of G-F and P-F, and keeps the largest absolute value
+and the first edgel that reaches it.
+
+.. code-block:: text
+
+   split when  dmax^2 > tol^2 * (dX^2 + dY^2),  the stack has room  and  the deadline is not active
+      split:   push G, G = M
+      accept:  send (F, G) with its moments; if the stack is empty the chain is done,
+               otherwise F = G and G = pop
+
+Accepting a segment that still exceeds the tolerance because the stack is
+full sets status_split_limited, and so does every segment accepted when the
+deadline is active. Moments over the
+scanned edgels use u = (X - X_head) >>> 2 and v = (Y - Y_head) >>> 2 and hold
+n, the sums of u and v, and the sums of u^2, v^2 and u v.
+
+Run membership is found from the data. Address y follows x in direction d
+when y = x + d lies below the strip's edgel count, and the two edgels share a
+row and differ by d in column. When the next address does not follow, the scan
+continues at the link of the last accepted edgel.
+
+4.5 Splitter cycle schedule
+---------------------------
+
+A read issued in cycle t is usable in cycle t+2. The schedule below is
+normative, and the reference model follows it cycle by cycle.
+
+- Cycle 0 starts the strip and the budget counter. A strip with no chains is
+  done in cycle 0.
+- The chain table read of chain 1 is issued in cycle 1. The entry is checked
+  two cycles after its read. A chain that is not kept uses its check cycle to
+  issue the next chain's read. A kept chain's check cycle issues the tail read,
+  and its first scan issue follows in the next cycle.
+- Each scan cycle first examines the lanes issued two cycles earlier, in lane
+  order. The first edgel of a scan and the first after a redirect are always
+  accepted, and any other is accepted when it follows the previous one. An
+  edgel that does not follow redirects the scan to the link of the previous
+  one and cancels the lanes issued one cycle earlier. The cycle then issues
+  SCAN_LANES consecutive addresses, never past G. Issuing G stops further
+  issues until a redirect.
+- The decision cycle comes six cycles after G's issue. It issues the first
+  read of the next scan or, when the chain is done, the next chain table read.
+
+The deadline is active from the cycle in which the budget counter reaches B,
+or from cycle 0 when it is forced. Its first active cycle k acts as follows.
+
+- In a scan, the scan is abandoned and (F, G) is accepted without a scan in k.
+- In a decision cycle, the decision is to accept, with the scan's moments.
+- In a chain fetch, nothing is accepted and the chain is flushed below.
+
+The stack is then popped in cycles k+2, k+4 and so on, each pop giving a
+segment without a scan from the previous G to the popped entry. Each remaining
+chain then takes a four-cycle slot, starting two cycles after the last pop, or
+in k+2 when the stack was empty, or in k+1 after a chain fetch. A kept chain's
+slot sends the segment from head to tail five cycles after the slot starts,
+and the strip is done five cycles after the last slot starts.
+
+4.6 Merger
+----------
+
+The merger emits a chain's first vertex when its first segment arrives and
+keeps one pending segment P. A new segment Q joins P when neither was accepted
+without a scan and the merge test passes on the summed moments. Otherwise P's
+end vertex is emitted and Q becomes pending. After the chain's last segment the
+pending end vertex is emitted with vertex_tlast. The merge test is exact
+integer arithmetic.
+
+.. code-block:: text
+
+   A  = n Suu - Su^2        Bm = n Svv - Sv^2        C = n Suv - Su Sv
+   T  = (tol^2 n^2) >> 4
+   s  = max(0, bit length of max(A, Bm, |C|, T) - 16)
+   A', B', C', T' = A >> s, Bm >> s, |C| >> s, T >> s
+   join unless  A' > T'  and  B' > T'  and  (A' - T') (B' - T') > C'^2
+
+The test asks whether the smaller eigenvalue of the scatter matrix exceeds the
+squared tolerance. Normalizing to 16 bits keeps the two products small.
+
+4.7 Formatter
+-------------
+
+The vertex FIFO F holds {Y, tlast, X[14:0]} per word. Writes take priority and
+reads use the other cycles. The output beat is registered. A write into a full
+F drops the vertex and sets status_overflow, which section 6.3 shows cannot
+happen.
+
+5 Status flags
+==============
+
+The flags are sticky and are cleared only by core_rst_n. Their causes are
+given in the following table.
+
+======================  ==================================================================
+Flag                    Set by
+======================  ==================================================================
+status_overflow         an edgel beyond 1,024 or a chain beyond 255 in a strip, no free strip buffer, a full vertex FIFO
+status_split_limited    a segment accepted beyond tolerance with a full stack, or any segment accepted at the deadline
+status_config_error     a packet of wrong length, with B0 not 10, with an invalid H or W, or ended by a start of frame or marker
+status_frame_error      every early end of frame of section 3.3
+======================  ==================================================================
+
+6 Strip latency
+===============
+
+6.1 Requirement
+---------------
+
+The polylines of a strip must leave the east edge before the last pixel of
+the next strip arrives, at any edgel count up to 1,024. The sustained workload
+measures the margin in core cycles from a strip's last vertex beat to the
+acceptance of the next strip's last pixel, and the margin must be at least 1.
+
+6.2 Window and budget
+---------------------
+
+A row of W pixels lasts at least W x 10 / 8.474 = 1.180 W core cycles, taken as
+1.175 W. Strip N is complete three rows after its last pixel row arrives, so
+five rows remain until the next strip's last pixel. The splitter stops splitting
+after a budget of B cycles from the strip's hand-over, and the remainder is the
+reserve.
+
+.. code-block:: text
+
+   B(W)      = floor(47 W / 8) - 1,200
+   B_last(W) = min(B(W), 1,206)          for the last strip of a frame
+
+The 1,200 cycles are 64 of hand-over latency, 1,120 of flush reserve and 16 of
+margin. The last strip of a frame has its deadline in the next frame, whose
+row length is not yet known, so it is budgeted for eight rows of 256 pixels.
+
+6.3 Flush reserve
+-----------------
+
+When the deadline becomes active in a scan, the segment is accepted without
+the scan. The stack is then emptied one entry every second cycle, and each
+remaining chain takes a four-cycle slot in which a kept chain is sent as one
+segment from head to tail. The flush takes at most
+1 + 2 x 16 + 4 x 255 + 5 = 1,058 cycles. Segments accepted without a scan carry
+no moments and are never joined to a neighbour.
+
+F is single-ported, so each vertex costs a write and a read. A flush sends at
+most one vertex per two cycles, which leaves every other cycle to reads, and
+in normal operation at most two vertices arrive per six cycles. F therefore
+never holds more than a few words, and the last vertex leaves within about 60
+cycles of the flush's end through the merger, F and the output register. The
+reserve of 1,120 cycles covers both.
+
+6.4 Budget by row length
+------------------------
+
+The budget and the edgel count below which the deadline cannot fire are given
+in the following table. The count is the largest chain that can be split
+completely when every split falls one edgel from its start, so the long part
+is scanned again each time, with eight runs and two lost issue cycles at every
+link. At full width the deadline can fire, for example on such a chain of 200
+edgels.
+
+=====  ========  ==========  =============================  =============================
+W      Window    B(W)        Safe edgels, SCAN_LANES = 1     Safe edgels, SCAN_LANES = 2
+=====  ========  ==========  =============================  =============================
+256    1,504     304         10                             12
+512    3,008     1,808       39                             49
+1,024  6,016     4,816       75                             97
+2,048  12,032    10,832      123                            163
+=====  ========  ==========  =============================  =============================
+
+A strip of 1,024 edgels in straight or gently curved chains needs about 3,000
+cycles with two lanes, well within the budget at 2,048 pixels.
+
+6.5 Hand-over and early ends
+----------------------------
+
+The chainer closes strip N when the pipeline has consumed pixel row
+min(8N+10, H-1) and hands it to the splitter with its settings. The budget and
+the flush together are shorter than eight rows, so the splitter is idle at
+every normal hand-over. When a frame ends early, the deadline of the strip
+being split is forced at once, and the open strip is closed and handed over
+with its deadline active from its first cycle, so its chains leave as single
+segments. If no strip buffer is free when a strip's first edgel arrives, that
+strip's edgels are dropped and status_overflow is set. A strip that closes
+while another closed strip still waits for the splitter is dropped in the same
+way. Neither case arises from a legal input stream, since two forced flushes
+take at most 2,120 cycles and the next frame's first edgels come six rows
+after its start.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+core_clk runs at 118 MHz (8.474 ns) and rx_clk at 100 MHz, asynchronous to
+each other. They meet only in pixel_cdc and the reset synchronizers. The Gray
+pointers cross through two-flop synchronizers, and each crossing is bounded by
+a maximum delay of 8.0 ns. In ``shift`` both clocks run at 40 ns on the same
+ports.
+
+Setup uncertainty is 0.25 ns on core_clk and 0.3 ns on rx_clk, and hold
+uncertainty is 50 ps on both. The SRAM clock pins are balanced about 0.5 ns
+ahead of the flops, which gives the reads time and removes most of the SRAM
+input hold.
+
+7.2 Resets
+----------
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain, which test_mode bypasses. Either reset also
+clears the other side of the pixel FIFO through a synchronizer in that
+domain, so the FIFO is always emptied as a whole. The effect of each reset is
+given in the following table.
+
+==================  ========================================================================
+Reset               Effect
+==================  ========================================================================
+rx_rst_n alone      the FIFO is emptied, a frame in progress ends early (section 3.3), the input waits for a start of frame, strips already received still leave
+core_rst_n alone    every core register, both strip buffers' state, the status flags and the settings are cleared, vertex_tvalid is low, the rx side of the FIFO discards beats until the reset has been released in both domains
+both                as core_rst_n
+==================  ========================================================================
+
+The minimum reset length is 40 ns, four rx_clk periods, for either reset. It
+covers the asynchronous assertion in both domains and the two-cycle release.
+No port accepts a transfer while the logic behind it is in reset. A beat in
+the first two rx_clk cycles after a release is discarded, one in the third may
+be, and the input then waits for a start of frame.
+
+8 Memories
+==========
+
+All memories are single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` macros. A_DLY is
+tied high, the BIST ports are tied off, and A_MEN is forced low while scan_en
+is high. Their use is given in the following table.
+
+=========  =======  ==========  ===============================================  ==================================
+Name       Macro    Owner       Word                                             Access
+=========  =======  ==========  ===============================================  ==================================
+P0 to P3   512x32   filter      four pixels                                      one read and one write per 4 pixels
+M0, M1     512x64   localizer   four magnitude and sector pairs                  one read and one write per 4 pixels
+L          512x32   chainer     four labels                                      one read and one write per 4 pixels, one byte write per run
+B0 to B3   512x32   both        one edgel, section 4.3                           chainer writes, splitter reads
+T0, T1     256x32   both        one chain, section 4.3                           chainer read-modify-write, splitter reads
+F          256x32   formatter   one vertex                                       writes first, reads in other cycles
+=========  =======  ==========  ===============================================  ==================================
+
+9 Floorplan
+===========
+
+Utilization means standard-cell area over the placeable core, which is the core
+less the SRAMs and their halos, measured after scan replacement and before
+buffering. The core area is therefore the SRAM area of 1.166 mm2, plus the halo
+area, plus the standard-cell area divided by 0.53, on a rectangle of about
+2:1.
+
+The macros are placed by the table below, with x growing east and y north.
+Every macro has its pins on its bottom edge on Metal2 and blocks Metal1 to
+Metal4, so each one faces a logic channel.
+
+================  ===================  ============================================  ===========
+Group             Macros               Place                                         Orientation
+================  ===================  ============================================  ===========
+North row         M0, L, T0            along the north edge, from x of about 420 um  R0
+South row         M1, T1, F            along the south edge, same x                  MX
+Filter island     P0, P1 over P2, P3   west interior, across a 140 um channel        R0 over MX
+Splitter island   B0, B1 over B2, B3   east interior, across a 100 um channel        R0 over MX
+================  ===================  ============================================  ===========
+
+The pins are placed by edge, with pixel_* and rx_clk on the west, vertex_*,
+status_* and core_clk on the east, and the test pins on the south.
+
+The power grid has Metal1 rails, horizontal Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. The block's supply
+pins are on TopMetal1. Signals use Metal1 to Metal5, and TopMetal2 is left to
+the chip top. Static drop must stay within 3% per rail, fed at the block pins.
+
+10 Test
+=======
+
+The design has full scan with mux-D flops in eight chains. Chain 0 holds the
+rx_clk flops and chains 1 to 7 the core_clk flops, so no chain crosses clocks.
+No chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` with scan_en on the test enable. In ``func`` test_mode and
+scan_en are 0 by case analysis, and in ``shift`` both are 1.
+
+11 Late change
+==============
+
+A later change accepts segments shorter than a configured minimum length
+without a split, through the five low bits of B9. The splitter's accept
+condition is one OR of registered terms, so the change adds one term. The
+clock tree leaves of the configuration registers and the segment controller
+keep at most six sinks so that the change's flops can join them.

@@ -1,0 +1,703 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py
+# Writes the testbench stimulus and expected results
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from model import merger, stream  # noqa: E402
+
+CASE_DIR = os.path.join(HERE, "cases")
+CORE_PER_RX = 10.0 / 8.474
+
+DARK = 60
+LIGHT = 170
+
+
+# ----------------------------------------------------------------------------
+# Images
+# ----------------------------------------------------------------------------
+
+def clamp01(value):
+    return 0.0 if value < 0.0 else 1.0 if value > 1.0 else value
+
+
+class Canvas:
+    """Synthetic image painted with antialiased shapes, then mild noise."""
+
+    def __init__(self, W, H, background=LIGHT):
+        self.W = W
+        self.H = H
+        self.level = [[float(background)] * W for _ in range(H)]
+
+    def paint(self, box, distance, value):
+        x0, y0, x1, y1 = box
+        for y in range(max(0, int(y0)), min(self.H, int(y1) + 1)):
+            row = self.level[y]
+            for x in range(max(0, int(x0)), min(self.W, int(x1) + 1)):
+                cover = clamp01(0.5 - distance(x, y))
+                if cover > 0.0:
+                    row[x] += (value - row[x]) * cover
+
+    def disc(self, cx, cy, r, value=DARK):
+        self.paint((cx - r - 1, cy - r - 1, cx + r + 1, cy + r + 1),
+                   lambda x, y: math.hypot(x - cx, y - cy) - r, value)
+
+    def band(self, xa, ya, xb, yb, half, value=DARK):
+        """Thick straight segment with round ends."""
+        dx = xb - xa
+        dy = yb - ya
+        length2 = dx * dx + dy * dy
+
+        def distance(x, y):
+            t = ((x - xa) * dx + (y - ya) * dy) / length2
+            t = 0.0 if t < 0.0 else 1.0 if t > 1.0 else t
+            return math.hypot(x - xa - t * dx, y - ya - t * dy) - half
+
+        box = (min(xa, xb) - half - 1, min(ya, yb) - half - 1,
+               max(xa, xb) + half + 1, max(ya, yb) + half + 1)
+        self.paint(box, distance, value)
+
+    def stroke(self, centre, half, y0, y1, value=DARK):
+        """Steep stroke with centre column centre(y) for rows y0..y1-1."""
+        for y in range(max(0, y0), min(self.H, y1)):
+            c = centre(y)
+            self.paint((c - half - 2, y, c + half + 2, y),
+                       lambda x, yy, c=c: abs(x - c) - half, value)
+
+    def rect(self, x0, y0, x1, y1, value=DARK):
+        self.paint((x0 - 1, y0 - 1, x1 + 1, y1 + 1),
+                   lambda x, y: max(x0 - x, x - x1, y0 - y, y - y1), value)
+
+    def pattern(self, x0, y0, x1, y1, function):
+        for y in range(max(0, y0), min(self.H, y1)):
+            for x in range(max(0, x0), min(self.W, x1)):
+                self.level[y][x] = float(function(x, y))
+
+    def pixels(self, seed, noise=2):
+        rnd = random.Random(seed)
+        out = []
+        for row in self.level:
+            line = []
+            for value in row:
+                v = int(round(value)) + rnd.randint(-noise, noise)
+                line.append(0 if v < 0 else 255 if v > 255 else v)
+            out.append(line)
+        return out
+
+
+def dots(pitch_x, pitch_y, stagger, radius2, low=40, high=210):
+    """Dot lattice, for dense edgels and many short chains."""
+    def function(x, y):
+        row = y // pitch_y
+        xx = (x + stagger * row) % pitch_x
+        yy = y % pitch_y
+        inside = (xx - (pitch_x - 1) / 2) ** 2 + (yy - (pitch_y - 1) / 2) ** 2 < radius2
+        return high if inside else low
+    return function
+
+
+# ----------------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------------
+
+def word(tvalid=1, tuser=0, tlast=0, data=0, core_reset=0, rx_reset=0):
+    return ((core_reset << 12) | (rx_reset << 11) | (tvalid << 10) | (tuser << 9)
+            | (tlast << 8) | (data & 0xFF))
+
+
+class Stim:
+    def __init__(self):
+        self.words = []
+
+    def idle(self, count):
+        self.words.extend([0] * count)
+
+    def reset(self, count, core=True, rx=True):
+        self.words.extend([word(0, core_reset=int(core), rx_reset=int(rx))] * count)
+
+    def marker(self):
+        self.words.append(word(tuser=1, tlast=1))
+
+    def packet(self, body, tlast_at=None):
+        """Marker and body bytes, with tlast on byte tlast_at (default the last)."""
+        self.marker()
+        if tlast_at is None:
+            tlast_at = len(body) - 1
+        for i, byte in enumerate(body):
+            self.words.append(word(tlast=int(i == tlast_at), data=byte))
+
+    def frame(self, image):
+        self.words.extend(frame_words(image))
+
+    def extend(self, words):
+        self.words.extend(words)
+
+
+def settings_body(H, W, low=16, high=48, split=16, merge=16, reserved=0, length=10):
+    return [length, H & 0xFF, H >> 8, W & 0xFF, W >> 8, low, high, split, merge, reserved]
+
+
+def frame_words(image):
+    words = []
+    W = len(image[0])
+    for y, row in enumerate(image):
+        for x, value in enumerate(row):
+            words.append(word(tuser=int(x == 0 and y == 0), tlast=int(x == W - 1), data=value))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def tail_cycles(result, words):
+    """rx cycles after the last word for every strip to leave the east port."""
+    end = 0.0
+    for s in result.strips:
+        done = s.close_index * CORE_PER_RX + 120 + s.cycles + 2 * s.vertices
+        end = max(end, done)
+    return max(400, int(end / CORE_PER_RX) - len(words) + 400)
+
+
+def finish(name, stim, compare_mode=0, status_mask=0xF, report=None):
+    result = stream.run(stim.words)
+    if result.warnings:
+        raise RuntimeError("%s: %s" % (name, "; ".join(result.warnings)))
+    beats = sum(1 for w in stim.words if (w >> 10) & 1)
+    print("%-13s words %7d  beats %7d  vertices %6d  strips %3d  status %x"
+          % (name, len(stim.words), beats, len(result.vertices), len(result.strips),
+             result.status_bits()))
+    if report is not None:
+        report(result)
+
+    vertices = [(int(v[2]) << 32) | merger.vertex_word(v) for v in result.vertices]
+    measured = [s for s in result.strips
+                if s.next_last_pixel is not None and s.vertices > 0]
+    meta = [len(stim.words), len(vertices), result.status_bits(), len(measured),
+            compare_mode, tail_cycles(result, stim.words), status_mask]
+
+    base = os.path.join(CASE_DIR, name)
+    write_hex(base + ".stim.hex", stim.words, 4)
+    write_hex(base + ".vtx.hex", vertices, 9)
+    write_hex(base + ".meta.hex", meta, 8)
+    strip_words = []
+    for s in measured:
+        strip_words.extend([s.last_vertex, s.next_last_pixel])
+    write_hex(base + ".strips.hex", strip_words, 8)
+    # margin before hand-over latency, from the split alone
+    spare = [int((s.next_last_pixel - s.close_index) * CORE_PER_RX) - s.cycles
+             for s in measured]
+    print("    measured strips %d, tail %d rx cycles, least split-only margin %s cycles"
+          % (len(measured), meta[5], min(spare) if spare else "none"))
+    return result
+
+
+def strip_table(result):
+    print("    frame strip  edgels chains  budget  cycles  slack  vertices  flags")
+    for s in result.strips:
+        flags = []
+        if s.forced:
+            flags.append("forced")
+        if s.deadline_fired:
+            flags.append("deadline (%d chains waiting)" % s.waiting)
+        if s.overflow:
+            flags.append("overflow")
+        slack = "" if s.deadline_fired or s.forced else str(s.budget - s.cycles)
+        print("    %5d %5d  %6d %6d  %6d  %6d  %5s  %8d  %s"
+              % (s.frame, s.index, s.n_edgels, s.n_chains, s.budget, s.cycles, slack,
+                 s.vertices, " ".join(flags)))
+
+
+def opening(stim, H, W, **settings):
+    """Reset, then the first packet after reset."""
+    stim.reset(6)
+    stim.idle(16)
+    stim.packet(settings_body(H, W, **settings))
+    stim.idle(4)
+
+
+def scene(W, H, seed, discs=3, bands=2, strokes=4):
+    """Mixed shapes for ordinary frames."""
+    rnd = random.Random(seed)
+    canvas = Canvas(W, H)
+    for _ in range(discs):
+        r = rnd.uniform(5, 14)
+        canvas.disc(rnd.uniform(20, W - 20), rnd.uniform(r + 3, H - 4), r)
+    for _ in range(bands):
+        y0 = rnd.uniform(2, H - 2)
+        y1 = rnd.uniform(2, H - 2)
+        xa = rnd.uniform(10, W / 2)
+        canvas.band(xa, y0, xa + rnd.uniform(40, W / 2 - 10), y1, rnd.uniform(2.5, 4))
+    for _ in range(strokes):
+        c = rnd.uniform(15, W - 15)
+        a = rnd.uniform(0, 3)
+        p = rnd.uniform(12, 40)
+        canvas.stroke(lambda y, c=c, a=a, p=p: c + a * math.sin(y / p * 2 * math.pi),
+                      rnd.uniform(2.5, 4), 0, H)
+    return canvas.pixels(seed)
+
+
+# ----------------------------------------------------------------------------
+# 1. Sustained workload
+# ----------------------------------------------------------------------------
+
+WORKLOAD_W = 2048
+WORKLOAD_H = 40
+
+# Strokes (two edges each), shallow bands and discs per strip
+WORKLOAD_PLAN = [
+    [(0, 0, 0), (2, 0, 1), (8, 1, 1), (20, 1, 1), (4, 0, 1)],
+    [(1, 0, 0), (64, 0, 0), (44, 0, 2), (24, 1, 1), (2, 0, 0)],
+    [(0, 0, 0), (30, 1, 1), (70, 0, 0), (6, 0, 1), (0, 0, 0)],
+    [(0, 0, 1), (12, 1, 1), (64, 0, 0), (8, 1, 0), (1, 0, 1)],
+]
+
+
+def workload_frame(number, plan):
+    """Strokes run in shared column slots, so a stroke active in two
+    neighbouring strips continues without an end inside either of them."""
+    W = WORKLOAD_W
+    H = WORKLOAD_H
+    rnd = random.Random(100 + number)
+    canvas = Canvas(W, H)
+    pitch = 16
+    last = len(plan) - 1
+
+    # steep strokes, straight where a strip holds an exact count
+    for k in range(max(p[0] for p in plan)):
+        active = [n for n, p in enumerate(plan) if k < p[0]]
+        straight = any(plan[n] == (64, 0, 0) for n in active)
+        c = 8 + pitch * k + pitch / 2
+        if straight:
+            centre = (lambda y, c=c: c)
+        else:
+            a = rnd.uniform(0.5, 2.0)
+            p = rnd.uniform(10, 30)
+            phase = rnd.uniform(0, 6.3)
+            centre = (lambda y, c=c, a=a, p=p, phase=phase:
+                      c + a * math.sin(2 * math.pi * y / p + phase))
+        for n in active:
+            if n > 0 and k < plan[n - 1][0]:
+                continue
+            end = n
+            while end + 1 <= last and k < plan[end + 1][0]:
+                end += 1
+            if n == 0:
+                y0 = 0
+            elif plan[n - 1][0] == 0 and plan[n] != (64, 0, 0):
+                y0 = 8 * n + 3
+            else:
+                y0 = 8 * n - 4
+            if end == last:
+                y1 = H
+            elif plan[end + 1] == (0, 0, 0):
+                y1 = 8 * end + 5
+            else:
+                y1 = 8 * end + 12
+            canvas.stroke(centre, 3.0, y0, y1)
+
+    # shallow bands and discs to the right of the strokes
+    for n, (strokes, bands, discs) in enumerate(plan):
+        top = 3 if n == 0 else 8 * n
+        bottom = min(8 * n + 8, H - 4)
+        free = 8 + pitch * max(strokes, plan[n - 1][0] if n else 0,
+                               plan[n + 1][0] if n < last else 0) + 24
+        for j in range(bands):
+            xa = free + 10 + j * 90
+            going_left = j % 2 == 0
+            ya = top + 2.0 if not going_left else bottom - 3.0
+            yb = bottom - 3.0 if not going_left else top + 2.0
+            canvas.band(xa, ya, xa + 60, yb, 1.5)
+        for j in range(discs):
+            cx = W - 40 - j * 60
+            canvas.disc(cx, (top + bottom - 1) / 2, rnd.uniform(2.5, 3.2))
+    return canvas.pixels(200 + number)
+
+
+def case_workload():
+    stim = Stim()
+    opening(stim, WORKLOAD_H, WORKLOAD_W)
+    for number, plan in enumerate(WORKLOAD_PLAN):
+        stim.frame(workload_frame(number, plan))
+
+    def report(result):
+        strip_table(result)
+        free = [s.budget - s.cycles for s in result.strips
+                if not s.deadline_fired and not s.forced]
+        print("    splitter cycles per strip: %s" % " ".join(str(s.cycles) for s in result.strips))
+        inner = [s.budget - s.cycles for s in result.strips
+                 if not s.deadline_fired and s.budget > 1206]
+        print("    smallest budget slack without deadline: %d cycles (%d outside "
+              "a frame's last strip)" % (min(free), min(inner)))
+        print("    strips with the deadline: %d of %d"
+              % (sum(1 for s in result.strips if s.deadline_fired), len(result.strips)))
+
+    finish("workload", stim, report=report)
+
+
+# ----------------------------------------------------------------------------
+# 2. Configuration packets
+# ----------------------------------------------------------------------------
+
+def case_config():
+    stim = Stim()
+
+    # first packet after reset takes effect
+    opening(stim, 24, 256, low=20, high=50, split=12, merge=20, reserved=0x15)
+    stim.frame(scene(256, 24, 1))
+    stim.idle(12)
+
+    # refused packets leave the staged settings alone
+    stim.packet(settings_body(24, 256, length=9))
+    stim.idle(3)
+    stim.packet(settings_body(1025, 256))
+    stim.idle(3)
+    stim.packet(settings_body(1028, 256))
+    stim.idle(3)
+    stim.packet(settings_body(24, 252))
+    stim.idle(3)
+    stim.packet(settings_body(16, 512, low=4), tlast_at=5)
+    stim.idle(3)
+    stim.packet(settings_body(16, 512, low=4)[:7], tlast_at=6)
+    stim.idle(3)
+    stim.packet(settings_body(16, 512, low=4) + [0x33], tlast_at=10)
+    stim.idle(3)
+
+    # a start of frame aborts a packet and starts the frame
+    stim.packet(settings_body(16, 512)[:4], tlast_at=99)
+    stim.frame(scene(256, 24, 2))
+    stim.idle(20)
+
+    # marker in mid-frame ends the frame, the packet still counts
+    stim.packet(settings_body(16, 260, low=12, high=40, split=6, merge=8, reserved=0xE0))
+    stim.idle(6)
+    words = frame_words(scene(260, 16, 3))
+    cut = 13 * 260 + 100
+    stim.extend(words[:cut])
+    stim.packet(settings_body(24, 256, low=16, high=48, split=20, merge=30))
+    stim.extend(words[cut:cut + 300])
+    stim.idle(10)
+
+    # back-to-back frames around a settings change
+    stim.frame(scene(256, 24, 4, discs=4, bands=3))
+    stim.packet(settings_body(24, 256, low=30, high=60, split=3, merge=4, reserved=0x07))
+    stim.frame(scene(256, 24, 4, discs=4, bands=3))
+    stim.idle(10)
+    finish("config", stim, report=strip_table)
+
+
+# ----------------------------------------------------------------------------
+# 2b. Strips at capacity in 256-pixel rows
+# ----------------------------------------------------------------------------
+
+def case_capacity():
+    W = 256
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+
+    # 1,024 edgels, then 250 chains, then a lighter strip
+    canvas = Canvas(W, H, background=40)
+    canvas.pattern(0, 4, W, 19, dots(3, 4, 0, 0.8))
+    canvas.pattern(0, 19, W, 27, dots(4, 3, 1, 1.3))
+    stim.frame(canvas.pixels(31, noise=0))
+
+    canvas = Canvas(W, H, background=40)
+    canvas.pattern(0, 5, W, 16, dots(4, 3, 1, 1.3))
+    canvas.pattern(3, 16, 240, 26, dots(3, 4, 0, 0.8))
+    stim.frame(canvas.pixels(32, noise=0))
+    stim.frame(scene(W, H, 33))
+    finish("capacity", stim, report=strip_table)
+
+
+# ----------------------------------------------------------------------------
+# 3. Frame faults
+# ----------------------------------------------------------------------------
+
+def case_frame_faults():
+    W = 256
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+    stim.frame(scene(W, H, 41))
+
+    # early start of frame in strip 2
+    words = frame_words(scene(W, H, 42, discs=4, strokes=6))
+    stim.extend(words[:23 * W + 120])
+    stim.frame(scene(W, H, 43))
+    stim.idle(16)
+
+    # short row
+    words = frame_words(scene(W, H, 44, discs=4, strokes=6))
+    cut = 22 * W + 77
+    words[cut] = word(tlast=1, data=words[cut] & 0xFF)
+    stim.extend(words)
+    stim.idle(16)
+    stim.frame(scene(W, H, 45))
+    stim.idle(16)
+
+    # long row
+    words = frame_words(scene(W, H, 46, discs=4, strokes=6))
+    cut = 21 * W + W - 1
+    words[cut] = word(tlast=0, data=words[cut] & 0xFF)
+    stim.extend(words)
+    stim.idle(16)
+    stim.frame(scene(W, H, 47))
+    finish("frame_faults", stim, report=strip_table)
+
+
+# ----------------------------------------------------------------------------
+# 4. Contours
+# ----------------------------------------------------------------------------
+
+def polylines(result):
+    lines = []
+    current = []
+    for v in result.vertices:
+        current.append(v)
+        if v[2]:
+            lines.append(current)
+            current = []
+    return lines
+
+
+def case_contours():
+    W = 512
+    H = 48
+    stim = Stim()
+    opening(stim, H, W)
+
+    # shallow band going down to the left (two edges)
+    canvas = Canvas(W, H)
+    canvas.band(560, -2, -60, 50, 4.5)
+    stim.frame(canvas.pixels(51))
+
+    # 45-degree band going left and a top-left corner
+    canvas = Canvas(W, H)
+    canvas.band(230, -20, 150, 60, 4.0)
+    canvas.rect(330, 20, W + 10, H + 10)
+    stim.frame(canvas.pixels(52))
+
+    # full circle, lower arcs of one large disc and upper arcs of another
+    canvas = Canvas(W, H)
+    canvas.disc(80, 24, 16)
+    canvas.disc(220, -60, 100)
+    canvas.disc(420, 130, 110)
+    stim.frame(canvas.pixels(53))
+
+    # one polyline per edge and strip; the circle and the big discs give two
+    # per strip where a cap forks or a bottom joins
+    expected = [2, 2, 2, 2, 2, 2,
+                2, 2, 3, 3, 3, 3,
+                2, 4, 6, 6, 6, 4]
+
+    def report(result):
+        strip_table(result)
+        lines = polylines(result)
+        print("    polylines per strip (frame.strip: count, column ranges)")
+        index = 0
+        counts = []
+        for s in result.strips:
+            mine = lines[index:index + s.polylines]
+            index += s.polylines
+            counts.append(len(mine))
+            spans = ["%d-%d" % (min(v[0] for v in line) // 16, max(v[0] for v in line) // 16)
+                     for line in mine]
+            print("      %d.%d: %d  %s" % (s.frame, s.index, len(mine), " ".join(spans)))
+        if counts != expected:
+            raise RuntimeError("contours: polylines per strip %s, expected %s"
+                               % (counts, expected))
+
+    finish("contours", stim, report=report)
+
+
+# ----------------------------------------------------------------------------
+# 5. Overflow
+# ----------------------------------------------------------------------------
+
+def case_overflow():
+    W = 2048
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+    canvas = Canvas(W, H)
+
+    # strip 1: 70 straight strokes, 1,120 edgels in 140 chains
+    for k in range(70):
+        canvas.stroke(lambda y, c=20 + 16 * k: c, 3.0, 5, 17)
+
+    # strip 2: dot lattice, more than 255 chains in about 600 edgels
+    canvas.pattern(3, 15, 700, 26, dots(4, 4, 0, 1.0, low=LIGHT, high=DARK))
+
+    # strip 3: edgel limit in the frame's last strip
+    canvas.pattern(3, 27, 1400, H, dots(4, 3, 1, 1.3, low=LIGHT, high=DARK))
+    stim.frame(canvas.pixels(61))
+    stim.frame(scene(W, H, 62, discs=8, bands=4, strokes=10))
+    finish("overflow", stim, report=strip_table)
+
+
+# ----------------------------------------------------------------------------
+# 6. Split deadline
+# ----------------------------------------------------------------------------
+
+def case_deadline():
+    stim = Stim()
+
+    # 2,048-pixel rows: a dense lattice and a low tolerance in strip 1
+    W = 2048
+    H = 24
+    opening(stim, H, W, split=2)
+    canvas = Canvas(W, H, background=40)
+    canvas.pattern(3, 4, 225, 15, dots(4, 3, 0, 1.0))
+    canvas.disc(900, 12, 10)
+
+    # last strip: slow rises with a sharp knee, so split points fall near
+    # the far end and the long flat part is scanned again at every level
+    period = 300
+    left = 300
+    right = left + 3 * period
+
+    def knee(x):
+        t = ((x - left) % period) / period
+        return 16.6 + 4.0 * (math.exp(6 * t) - 1) / (math.exp(6) - 1)
+
+    def distance(x, y):
+        if x < left or x >= right:
+            return 9.0
+        slope = knee(x + 0.5) - knee(x - 0.5)
+        return (knee(x) - y) / math.sqrt(1 + slope * slope)
+
+    canvas.paint((left - 2, 15, right + 2, H - 1), distance, 200)
+    stim.frame(canvas.pixels(71, noise=0))
+    stim.idle(20)
+
+    # 256-pixel rows: a curved chain ahead of about 250 short chains
+    W = 256
+    H = 32
+    stim.packet(settings_body(H, W, split=4))
+    stim.idle(4)
+    canvas = Canvas(W, H, background=40)
+    canvas.pattern(0, 5, W, 19, dots(4, 3, 1, 1.3))
+    canvas.pattern(3, 21, 250, 30, dots(4, 3, 0, 1.0))
+    stim.frame(canvas.pixels(72, noise=0))
+    stim.frame(scene(W, H, 73))
+    finish("deadline", stim, report=strip_table)
+
+
+# ----------------------------------------------------------------------------
+# 7-9. Resets
+# ----------------------------------------------------------------------------
+
+def quiet_bottom(W, H, seed, rows):
+    """Shapes only above pixel row rows, flat below."""
+    rnd = random.Random(seed)
+    canvas = Canvas(W, H)
+    for k in range(6):
+        c = 20 + 38 * k + rnd.uniform(0, 8)
+        canvas.stroke(lambda y, c=c: c + 1.5 * math.sin(y / 9.0), 3.0, 0, rows)
+    canvas.disc(W - 40, rows - 12, 9)
+    return canvas.pixels(seed)
+
+
+def case_rx_reset():
+    W = 256
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+    stim.frame(scene(W, H, 81))
+
+    # rx reset in flat rows, strip 2 open with chains
+    words = frame_words(quiet_bottom(W, H, 82, 19))
+    stim.extend(words[:25 * W + 100])
+    stim.reset(4, core=False, rx=True)
+
+    # first cycle after the reset: a start of frame that must be dropped
+    stim.frame(scene(W, H, 83))
+    stim.idle(30)
+    stim.frame(scene(W, H, 84))
+    finish("rx_reset", stim, report=strip_table)
+
+
+def case_core_reset():
+    W = 256
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+    stim.frame(scene(W, H, 91))
+    words = frame_words(scene(W, H, 92))
+    stim.extend(words[:9 * W + 31])
+    stim.reset(4, core=True, rx=False)
+
+    # first cycle after the reset: a start of frame that must be dropped
+    stim.extend(words[:3 * W])
+    stim.idle(30)
+    stim.packet(settings_body(H, W, split=10, merge=12))
+    stim.idle(4)
+    stim.frame(scene(W, H, 93))
+    stim.frame(scene(W, H, 94))
+    finish("core_reset", stim, compare_mode=1)
+
+
+def case_both_resets():
+    W = 256
+    H = 32
+    stim = Stim()
+    opening(stim, H, W)
+    stim.frame(scene(W, H, 101))
+    words = frame_words(scene(W, H, 102))
+    point = random.Random(103).randrange(len(words))
+    stim.extend(words[:point])
+    stim.reset(4, core=True, rx=True)
+    stim.extend(words[:2 * W])
+    stim.idle(30)
+    stim.packet(settings_body(H, W))
+    stim.idle(4)
+    stim.frame(scene(W, H, 104))
+    finish("both_resets", stim, compare_mode=1)
+    print("    reset after beat %d of the frame" % point)
+
+
+CASES = {
+    "workload": case_workload,
+    "config": case_config,
+    "capacity": case_capacity,
+    "frame_faults": case_frame_faults,
+    "contours": case_contours,
+    "overflow": case_overflow,
+    "deadline": case_deadline,
+    "rx_reset": case_rx_reset,
+    "core_reset": case_core_reset,
+    "both_resets": case_both_resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", choices=sorted(CASES))
+    args = parser.parse_args()
+    os.makedirs(CASE_DIR, exist_ok=True)
+    start = time.time()
+    names = [args.only] if args.only else list(CASES)
+    for name in names:
+        CASES[name]()
+    print("generated %d cases in %.1f s" % (len(names), time.time() - start))
+
+
+if __name__ == "__main__":
+    main()
