@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module edgel_linker #(
-  parameter int SCAN_LANES = 2
+  parameter int SCAN_LANES = 1
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

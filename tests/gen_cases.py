@@ -8,6 +8,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 import time
 
@@ -18,6 +19,19 @@ from model import merger, stream  # noqa: E402
 
 CASE_DIR = os.path.join(HERE, "cases")
 CORE_PER_RX = 10.0 / 8.474
+
+
+def scan_lanes():
+    """SCAN_LANES as the top level sets it, so the expected splitter timing matches the RTL."""
+    path = os.path.join(os.path.dirname(HERE), "rtl", "edgel_linker.sv")
+    with open(path) as source:
+        match = re.search(r"parameter\s+int\s+SCAN_LANES\s*=\s*(\d+)", source.read())
+    if not match:
+        raise RuntimeError("SCAN_LANES not found in %s" % path)
+    return int(match.group(1))
+
+
+LANES = scan_lanes()
 
 DARK = 60
 LIGHT = 170
@@ -176,7 +190,7 @@ def tail_cycles(result, words):
 
 
 def finish(name, stim, compare_mode=0, status_mask=0xF, report=None):
-    result = stream.run(stim.words)
+    result = stream.run(stim.words, LANES)
     if result.warnings:
         raise RuntimeError("%s: %s" % (name, "; ".join(result.warnings)))
     beats = sum(1 for w in stim.words if (w >> 10) & 1)
