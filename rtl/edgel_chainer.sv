@@ -552,11 +552,17 @@ module edgel_chainer (
     label_here    = s2_end ? label_end : 8'd0;
 
     // Row r word: provisional zeros inside runs, final labels at run ends
+    // Lanes are selected by comparison rather than by a variable part-select,
+    // because the netlist written from the latter simulates lanes 1 to 3 as zero.
     row_word_next = row_word;
-    if (s2_end && start_in_word) begin
-      row_word_next[8*s2_first_col[1:0] +: 8] = label_start;
+    for (int i = 0; i < 4; i++) begin
+      if (s2_end && start_in_word && (s2_first_col[1:0] == i[1:0])) begin
+        row_word_next[8*i +: 8] = label_start;
+      end
+      if (s2_x[1:0] == i[1:0]) begin
+        row_word_next[8*i +: 8] = label_here;
+      end
     end
-    row_word_next[8*s2_x[1:0] +: 8] = label_here;
     if (s2_last_col) begin
       for (int i = 1; i < 4; i++) begin
         row_word_next[8*i +: 8] = 8'd0;
