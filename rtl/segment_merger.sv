@@ -35,31 +35,23 @@ module segment_merger (
     logic [15:0]  sy;
     logic [15:0]  ex;
     logic [15:0]  ey;
-    logic [11:0]  n;
-    logic [25:0]  su;
-    logic [18:0]  sv;
-    logic [37:0]  suu;
-    logic [22:0]  svv;
+    logic [10:0]  n;
+    logic [24:0]  su;
+    logic [17:0]  sv;
+    logic [36:0]  suu;
+    logic [21:0]  svv;
     logic [30:0]  suv;
     logic [7:0]   tol;
   } segment_t;
 
   typedef struct packed {
-    logic [11:0]  n;
-    logic [25:0]  su;
-    logic [18:0]  sv;
-    logic [37:0]  suu;
-    logic [22:0]  svv;
+    logic [10:0]  n;
+    logic [24:0]  su;
+    logic [17:0]  sv;
+    logic [36:0]  suu;
+    logic [21:0]  svv;
     logic [30:0]  suv;
   } moments_t;
-
-  // Merge test schedule, one step per cycle after the moment sum
-  localparam logic [2:0] STEP_IDLE      = 3'd0;
-  localparam logic [2:0] STEP_CROSS     = 3'd1;
-  localparam logic [2:0] STEP_SPREAD_U  = 3'd2;
-  localparam logic [2:0] STEP_SPREAD_V  = 3'd3;
-  localparam logic [2:0] STEP_NORMALIZE = 3'd4;
-  localparam logic [2:0] STEP_COMPARE   = 3'd5;
 
   // ==========================================================================
   // Input FIFO
@@ -75,6 +67,9 @@ module segment_merger (
   segment_t   head;
   logic       head_valid;
 
+  // Moments are kept to their physical range. A strip holds at most 1,024
+  // edgels and the segments of a chain share end points, so a merged sum
+  // covers at most 2,047 edgels with |u| <= 8,192 and |v| <= 36.
   always_comb begin
     incoming.first = seg_first;
     incoming.last = seg_last;
@@ -83,11 +78,11 @@ module segment_merger (
     incoming.sy = seg_sy;
     incoming.ex = seg_ex;
     incoming.ey = seg_ey;
-    incoming.n = seg_n;
-    incoming.su = seg_su;
-    incoming.sv = seg_sv;
-    incoming.suu = seg_suu;
-    incoming.svv = seg_svv;
+    incoming.n = seg_n[10:0];
+    incoming.su = seg_su[24:0];
+    incoming.sv = seg_sv[17:0];
+    incoming.suu = seg_suu[36:0];
+    incoming.svv = seg_svv[21:0];
     incoming.suv = seg_suv;
     incoming.tol = seg_merge_tol;
   end
@@ -95,7 +90,9 @@ module segment_merger (
   // The splitter cannot be held, so a segment that finds the FIFO full is
   // lost. Unscanned segments follow only the deadline of a strip, and with
   // the arrival spacing of the splitter the occupancy stays within four.
-  assign fifo_push = seg_valid & (fifo_count != 3'd4);
+  // A full FIFO still takes a segment in a cycle that pops the head, because
+  // after a test the next pop can coincide with the fifth arrival.
+  assign fifo_push = seg_valid & ((fifo_count != 3'd4) | fifo_pop);
   assign head = fifo_entry[fifo_read_ptr];
   assign head_valid = (fifo_count != 3'd0);
 
@@ -129,7 +126,7 @@ module segment_merger (
   // Segment control
   // ==========================================================================
 
-  logic [2:0]  step;
+  logic [6:1]  decision_step;
   logic        pending_scanned;
   logic        pending_merged;
   logic [15:0] pending_ex;
@@ -141,33 +138,35 @@ module segment_merger (
   logic [15:0] hold_x;
   logic [15:0] hold_y;
   logic        head_tested;
-  logic        test_start;
+  logic        operand_load;
   logic        direct_decision;
   logic        test_decision;
   logic        no_merge;
+  logic        decision_capture;
+  logic        merge_decision;
 
   // A segment is tested only against a scanned pending segment of its chain
   assign head_tested = ~head.first & ~head.unscanned & pending_scanned;
 
-  assign test_start = (step == STEP_IDLE) & head_valid & head_tested;
+  // A new test may start in the cycle that takes the previous decision
+  assign operand_load = ~(|decision_step[5:1]) & head_valid & head_tested;
 
   // An untested segment may emit two vertices at once, so it waits until
   // the second vertex of the previous decision has left.
-  assign direct_decision = (step == STEP_IDLE) & head_valid & ~head_tested & ~hold_valid;
+  assign direct_decision = ~(|decision_step) & head_valid & ~head_tested & ~hold_valid;
 
-  assign test_decision = (step == STEP_COMPARE);
+  assign decision_capture = decision_step[5];
+  assign test_decision = decision_step[6];
+  assign no_merge = ~merge_decision;
 
-  assign fifo_pop = test_start | direct_decision;
+  assign fifo_pop = operand_load | direct_decision;
 
+  // Step counter, one bit per cycle after the operand load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= STEP_IDLE;
-    end else if (test_start) begin
-      step <= STEP_CROSS;
-    end else if (step == STEP_COMPARE) begin
-      step <= STEP_IDLE;
-    end else if (step != STEP_IDLE) begin
-      step <= step + 3'd1;
+      decision_step <= '0;
+    end else begin
+      decision_step <= {decision_step[5:1], operand_load};
     end
   end
 
@@ -181,7 +180,7 @@ module segment_merger (
       pending_merged <= 1'b0;
     end else if (test_decision) begin
       pending_scanned <= 1'b1;
-      pending_merged <= ~no_merge;
+      pending_merged <= merge_decision;
     end
   end
 
@@ -196,7 +195,7 @@ module segment_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (test_start) begin
+    if (operand_load) begin
       current_ex <= head.ex;
       current_ey <= head.ey;
       current_last <= head.last;
@@ -207,165 +206,128 @@ module segment_merger (
   // Moment sums
   // ==========================================================================
 
-  moments_t                  segment_moments;
-  logic [7:0]                tolerance;
-  logic [12:0]               sum_n;
-  logic signed [26:0]        sum_su;
-  logic signed [19:0]        sum_sv;
-  logic [38:0]               sum_suu;
-  logic [23:0]               sum_svv;
-  logic signed [31:0]        sum_suv;
-  logic [12:0]               base_n;
-  logic signed [26:0]        base_su;
-  logic signed [19:0]        base_sv;
-  logic [38:0]               base_suu;
-  logic [23:0]               base_svv;
-  logic signed [31:0]        base_suv;
+  moments_t           segment_moments;
+  logic               base_merged;
+  logic [10:0]        base_n;
+  logic signed [24:0] base_su;
+  logic signed [17:0] base_sv;
+  logic [36:0]        base_suu;
+  logic [21:0]        base_svv;
+  logic signed [30:0] base_suv;
+  logic [10:0]        test_n;
+  logic signed [24:0] test_su;
+  logic signed [17:0] test_sv;
+  logic [36:0]        test_suu;
+  logic [21:0]        test_svv;
+  logic signed [30:0] test_suv;
+  logic [7:0]         test_tol;
 
-  // The pending moments are the last sum after a merge, else the last segment
+  // The pending moments are the last sum after a merge, else the last
+  // segment. The decision is still in its register in the cycle that takes it.
+  assign base_merged = test_decision ? merge_decision : pending_merged;
+
   always_comb begin
-    if (pending_merged) begin
-      base_n = sum_n;
-      base_su = sum_su;
-      base_sv = sum_sv;
-      base_suu = sum_suu;
-      base_svv = sum_svv;
-      base_suv = sum_suv;
+    if (base_merged) begin
+      base_n = test_n;
+      base_su = test_su;
+      base_sv = test_sv;
+      base_suu = test_suu;
+      base_svv = test_svv;
+      base_suv = test_suv;
     end else begin
-      base_n = {1'b0, segment_moments.n};
-      base_su = 27'($signed(segment_moments.su));
-      base_sv = 20'($signed(segment_moments.sv));
-      base_suu = {1'b0, segment_moments.suu};
-      base_svv = {1'b0, segment_moments.svv};
-      base_suv = 32'($signed(segment_moments.suv));
+      base_n = segment_moments.n;
+      base_su = segment_moments.su;
+      base_sv = segment_moments.sv;
+      base_suu = segment_moments.suu;
+      base_svv = segment_moments.svv;
+      base_suv = segment_moments.suv;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      segment_moments.n <= head.n;
-      segment_moments.su <= head.su;
-      segment_moments.sv <= head.sv;
-      segment_moments.suu <= head.suu;
-      segment_moments.svv <= head.svv;
-      segment_moments.suv <= head.suv;
+      segment_moments <= {head.n, head.su, head.sv, head.suu, head.svv, head.suv};
     end
   end
 
+  // Test operands
   always_ff @(posedge clk) begin
-    if (test_start) begin
-      sum_n <= base_n + 13'(head.n);
-      sum_su <= base_su + 27'($signed(head.su));
-      sum_sv <= base_sv + 20'($signed(head.sv));
-      sum_suu <= base_suu + 39'(head.suu);
-      sum_svv <= base_svv + 24'(head.svv);
-      sum_suv <= base_suv + 32'($signed(head.suv));
-      tolerance <= head.tol;
+    if (operand_load) begin
+      test_n <= base_n + head.n;
+      test_su <= base_su + $signed(head.su);
+      test_sv <= base_sv + $signed(head.sv);
+      test_suu <= base_suu + head.suu;
+      test_svv <= base_svv + head.svv;
+      test_suv <= base_suv + $signed(head.suv);
+      test_tol <= head.tol;
     end
   end
 
   // ==========================================================================
-  // Shared multiply-accumulate
+  // Merge test
   // ==========================================================================
 
-  // One unit forms n*X - Y*Z for C, A and Bm in turn and the final
-  // C'^2 - (A'-T')(B'-T') once the terms are normalized.
-  logic [15:0]        mac_scale;
-  logic signed [39:0] mac_moment;
-  logic signed [26:0] mac_left;
-  logic signed [26:0] mac_right;
-  logic signed [53:0] mac_result;
-  logic signed [46:0] term_c;
-  logic signed [52:0] term_a;
-  logic signed [39:0] term_b;
-  logic [15:0]        norm_c;
-  logic [15:0]        diff_a;
-  logic [15:0]        diff_b;
-  logic               above_a;
-  logic               above_b;
+  // Everything from the test operands to the decision register is one
+  // combinational cloud, timed as a multicycle path of five cycles. The
+  // operands are held from their load until the decision is captured.
+  logic signed [48:0] term_a;
+  logic signed [34:0] term_b;
+  logic signed [42:0] term_c;
+  logic [41:0]        magnitude_c;
+  logic [24:0]        magnitude_su;
+  logic [17:0]        magnitude_sv;
+  logic [49:0]        square_su;
+  logic [35:0]        square_sv;
+  logic [18:0]        scaled_tolerance;
+  logic [37:0]        tolerance_square;
+  logic [33:0]        term_t;
 
-  always_comb begin
-    case (step)
-      STEP_CROSS: begin
-        mac_scale = {3'b000, sum_n};
-        mac_moment = 40'(sum_suv);
-        mac_left = sum_su;
-        mac_right = 27'(sum_sv);
-      end
-      STEP_SPREAD_U: begin
-        mac_scale = {3'b000, sum_n};
-        mac_moment = {1'b0, sum_suu};
-        mac_left = sum_su;
-        mac_right = sum_su;
-      end
-      STEP_SPREAD_V: begin
-        mac_scale = {3'b000, sum_n};
-        mac_moment = {16'd0, sum_svv};
-        mac_left = 27'(sum_sv);
-        mac_right = 27'(sum_sv);
-      end
-      default: begin
-        mac_scale = norm_c;
-        mac_moment = {24'd0, norm_c};
-        mac_left = {11'd0, diff_a};
-        mac_right = {11'd0, diff_b};
-      end
-    endcase
-  end
+  assign magnitude_su = test_su[24] ? 25'(-test_su) : 25'(test_su);
+  assign magnitude_sv = test_sv[17] ? 18'(-test_sv) : 18'(test_sv);
+  assign scaled_tolerance = test_n * test_tol;
 
-  assign mac_result = 54'($signed({1'b0, mac_scale}) * mac_moment) - 54'(mac_left * mac_right);
-
-  always_ff @(posedge clk) begin
-    if (step == STEP_CROSS) begin
-      term_c <= mac_result[46:0];
-    end
-    if (step == STEP_SPREAD_U) begin
-      term_a <= mac_result[52:0];
-    end
-    if (step == STEP_SPREAD_V) begin
-      term_b <= mac_result[39:0];
-    end
-  end
-
-  // ==========================================================================
-  // Tolerance term
-  // ==========================================================================
-
-  logic [20:0] scaled_tolerance;
-  logic [37:0] term_t;
-  logic [41:0] tolerance_square;
-  logic [45:0] magnitude_c;
-
-  // Square from the upper triangle of the partial products, about half the
+  // Squares from the upper triangle of the partial products, about half the
   // cells of a general multiplier
   always_comb begin
-    tolerance_square = 42'd0;
-    for (int i = 0; i < 21; i++) begin
-      tolerance_square = tolerance_square + (42'(scaled_tolerance[i]) << (2 * i));
-      for (int j = i + 1; j < 21; j++) begin
-        tolerance_square = tolerance_square + (42'(scaled_tolerance[i] & scaled_tolerance[j]) << (i + j + 1));
+    square_su = 50'd0;
+    for (int i = 0; i < 25; i++) begin
+      square_su = square_su + (50'(magnitude_su[i]) << (2 * i));
+      for (int j = i + 1; j < 25; j++) begin
+        square_su = square_su + (50'(magnitude_su[i] & magnitude_su[j]) << (i + j + 1));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step == STEP_CROSS) begin
-      scaled_tolerance <= sum_n * tolerance;
-    end
-    if (step == STEP_SPREAD_U) begin
-      term_t <= tolerance_square[41:4];
-      magnitude_c <= term_c[46] ? 46'(-term_c) : term_c[45:0];
+  always_comb begin
+    square_sv = 36'd0;
+    for (int i = 0; i < 18; i++) begin
+      square_sv = square_sv + (36'(magnitude_sv[i]) << (2 * i));
+      for (int j = i + 1; j < 18; j++) begin
+        square_sv = square_sv + (36'(magnitude_sv[i] & magnitude_sv[j]) << (i + j + 1));
+      end
     end
   end
 
-  // ==========================================================================
-  // Normalization
-  // ==========================================================================
+  always_comb begin
+    tolerance_square = 38'd0;
+    for (int i = 0; i < 19; i++) begin
+      tolerance_square = tolerance_square + (38'(scaled_tolerance[i]) << (2 * i));
+      for (int j = i + 1; j < 19; j++) begin
+        tolerance_square = tolerance_square + (38'(scaled_tolerance[i] & scaled_tolerance[j]) << (i + j + 1));
+      end
+    end
+  end
 
-  logic [51:0] positive_a;
-  logic [38:0] positive_b;
-  logic [51:0] largest;
-  logic [5:0]  length;
+  assign term_a = $signed({1'b0, 48'(test_n * test_suu)}) - $signed(49'(square_su));
+  assign term_b = $signed({1'b0, 34'(test_n * test_svv)}) - $signed(35'(square_sv));
+  assign term_c = 43'($signed({1'b0, test_n}) * test_suv) - 43'(test_su * test_sv);
+  assign magnitude_c = term_c[42] ? 42'(-term_c) : term_c[41:0];
+  assign term_t = tolerance_square[37:4];
+
+  // Normalization
+  logic [47:0] positive_a;
+  logic [33:0] positive_b;
+  logic [47:0] largest;
   logic [5:0]  shift;
   logic [15:0] shifted_a;
   logic [15:0] shifted_b;
@@ -374,40 +336,68 @@ module segment_merger (
 
   // A negative A or Bm can only come from moments of no point set. It is
   // kept out of the maximum and fails its comparison, as in exact arithmetic.
-  assign positive_a = term_a[52] ? 52'd0 : term_a[51:0];
-  assign positive_b = term_b[39] ? 39'd0 : term_b[38:0];
+  assign positive_a = term_a[48] ? 48'd0 : term_a[47:0];
+  assign positive_b = term_b[34] ? 34'd0 : term_b[33:0];
 
-  // Bit length of the largest term, which is that of the OR of all terms
-  assign largest = positive_a | 52'(positive_b) | 52'(magnitude_c) | 52'(term_t);
+  // The largest term has the bit length of the OR of all terms
+  assign largest = positive_a | 48'(positive_b) | 48'(magnitude_c) | 48'(term_t);
 
   always_comb begin
-    length = 6'd0;
-    for (int i = 0; i < 52; i++) begin
+    shift = 6'd0;
+    for (int i = 16; i < 48; i++) begin
       if (largest[i]) begin
-        length = 6'(i + 1);
+        shift = 6'(i - 15);
       end
     end
   end
-
-  assign shift = (length > 6'd16) ? length - 6'd16 : 6'd0;
 
   assign shifted_a = 16'(positive_a >> shift);
   assign shifted_b = 16'(positive_b >> shift);
   assign shifted_c = 16'(magnitude_c >> shift);
   assign shifted_t = 16'(term_t >> shift);
 
-  always_ff @(posedge clk) begin
-    if (step == STEP_NORMALIZE) begin
-      above_a <= ~term_a[52] & (shifted_a > shifted_t);
-      above_b <= ~term_b[39] & (shifted_b > shifted_t);
-      diff_a <= shifted_a - shifted_t;
-      diff_b <= shifted_b - shifted_t;
-      norm_c <= shifted_c;
+  // Final comparison
+  logic        above_a;
+  logic        above_b;
+  logic [15:0] difference_a;
+  logic [15:0] difference_b;
+  logic [31:0] spread_product;
+  logic [31:0] cross_square;
+  logic        fit_error;
+
+  assign above_a = ~term_a[48] & (shifted_a > shifted_t);
+  assign above_b = ~term_b[34] & (shifted_b > shifted_t);
+  assign difference_a = shifted_a - shifted_t;
+  assign difference_b = shifted_b - shifted_t;
+  assign spread_product = difference_a * difference_b;
+
+  always_comb begin
+    cross_square = 32'd0;
+    for (int i = 0; i < 16; i++) begin
+      cross_square = cross_square + (32'(shifted_c[i]) << (2 * i));
+      for (int j = i + 1; j < 16; j++) begin
+        cross_square = cross_square + (32'(shifted_c[i] & shifted_c[j]) << (i + j + 1));
+      end
     end
   end
 
   // Segments stay apart only when the fit error exceeds the tolerance
-  assign no_merge = above_a & above_b & mac_result[53];
+  assign fit_error = above_a & above_b & (spread_product > cross_square);
+
+  always_ff @(posedge clk) begin
+    if (decision_capture) begin
+      merge_decision <= ~fit_error;
+    end
+  end
+
+  // Multicycle checks
+  operands_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(operand_load, 2) | $past(operand_load, 3) | $past(operand_load, 4) | $past(operand_load, 5))
+    | ({test_n, test_su, test_sv, test_suu, test_svv, test_suv, test_tol}
+       == $past({test_n, test_su, test_sv, test_suu, test_svv, test_suv, test_tol})));
+
+  decision_timed: assert property (@(posedge clk) disable iff (!rst_n)
+    decision_capture == $past(operand_load, 5));
 
   // ==========================================================================
   // Vertex output
