@@ -203,13 +203,18 @@ module edgel_linker_tb;
   real first_edge    = 0.0;
   int  input_beats   = 0;
   bit  reset_applied = 1'b0;
+  int  release_count = 0;
 
   // Word k is sampled by the rx_clk edge that ends cycle k
   function automatic real accept_time(input int index);
     return first_edge + (index + 1) * RX_PERIOD;
   endfunction
 
+  // A core reset loses every vertex in flight, so the count at its release
+  // marks where the expected list of a mode 1 case begins
   task automatic apply_word(input logic [15:0] word, input bit hold_reset);
+    if (!core_rst_n && !(word[12] | hold_reset))
+      release_count = received_count;
     core_rst_n   = ~(word[12] | hold_reset);
     rx_rst_n     = ~(word[11] | hold_reset);
     pixel_tvalid = word[10];
@@ -270,32 +275,49 @@ module edgel_linker_tb;
     received_count++;
   endtask
 
+  // Edges since the last core reset release, counted up to 2
+  int edges_after_release = 2;
+
   always @(posedge core_clk) begin
     if (reset_applied && (^{vertex_tvalid, status_overflow, status_split_limited,
                             status_config_error, status_frame_error, scan_out}) === 1'bx)
       report_error($sformatf("unknown control output at %.3f ns", $realtime));
 
-    if (reset_applied && vertex_tvalid === 1'b1) begin
-      if (!core_rst_n)
-        report_error($sformatf("vertex beat while core_rst_n is low at %.3f ns", $realtime));
-      else
-        take_beat({3'b000, vertex_tlast, vertex_tdata});
+    // Reset values while core_rst_n is low, and in the first cycle after its release
+    if (reset_applied && !core_rst_n) begin
+      if ({vertex_tvalid, vertex_tlast, vertex_tdata} !== '0)
+        report_error($sformatf("vertex port not at its reset value while core_rst_n is low at %.3f ns",
+                               $realtime));
+      if ({status_overflow, status_split_limited, status_config_error, status_frame_error} !== 4'b0000)
+        report_error($sformatf("status flag set while core_rst_n is low at %.3f ns", $realtime));
+      edges_after_release = 0;
+    end else if (reset_applied && edges_after_release < 2) begin
+      if ({vertex_tvalid, status_overflow, status_split_limited, status_config_error,
+           status_frame_error} !== 5'b00000)
+        report_error($sformatf("vertex_tvalid or a flag set in the first cycle after core_rst_n at %.3f ns",
+                               $realtime));
+      edges_after_release++;
     end
+
+    if (reset_applied && core_rst_n && vertex_tvalid === 1'b1)
+      take_beat({3'b000, vertex_tlast, vertex_tdata});
   end
 
   // ==========================================================================
   // Final checks
   // ==========================================================================
 
-  // Mode 1 cases lose an unknown prefix to a reset, so only the tail is compared
-  task automatic compare_tail();
-    int offset;
-    offset = received_count - vertex_count;
-    if (offset < 0)
-      return;
-    for (int i = 0; i < vertex_count; i++)
-      if (received[(offset + i) % VERTEX_DEPTH] !== expected[i])
-        show_mismatch(i, $sformatf("%09h", expected[i]), received[(offset + i) % VERTEX_DEPTH]);
+  // Mode 1 cases lose an unknown number of vertices to a core reset, so the
+  // list is compared with exactly the vertices received after its release
+  task automatic compare_after_reset();
+    int count;
+    count = received_count - release_count;
+    if (count != vertex_count)
+      report_error($sformatf("%0d vertices received after the last core reset, %0d expected",
+                             count, vertex_count));
+    for (int i = 0; i < vertex_count && i < count; i++)
+      if (received[(release_count + i) % VERTEX_DEPTH] !== expected[i])
+        show_mismatch(i, $sformatf("%09h", expected[i]), received[(release_count + i) % VERTEX_DEPTH]);
   endtask
 
   task automatic check_status();
@@ -314,7 +336,7 @@ module edgel_linker_tb;
     int  margin;
     int  least;
     bit  measured;
-    offset   = (compare_mode == 1) ? received_count - vertex_count : 0;
+    offset   = (compare_mode == 1) ? release_count : 0;
     least    = 0;
     measured = 1'b0;
 
@@ -345,7 +367,7 @@ module edgel_linker_tb;
 
   task automatic final_checks();
     if (compare_mode == 1)
-      compare_tail();
+      compare_after_reset();
     if (received_count < vertex_count)
       report_error($sformatf("%0d vertices missing", vertex_count - received_count));
     check_status();

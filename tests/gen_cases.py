@@ -143,12 +143,15 @@ class Stim:
         self.words.append(word(tuser=1, tlast=1))
 
     def packet(self, body, tlast_at=None):
-        """Marker and body bytes, with tlast on byte tlast_at (default the last)."""
+        """Marker and body bytes, with tlast on byte tlast_at (default the last),
+        or on every byte of tlast_at when it is a tuple."""
         self.marker()
         if tlast_at is None:
             tlast_at = len(body) - 1
+        if not isinstance(tlast_at, tuple):
+            tlast_at = (tlast_at,)
         for i, byte in enumerate(body):
-            self.words.append(word(tlast=int(i == tlast_at), data=byte))
+            self.words.append(word(tlast=int(i in tlast_at), data=byte))
 
     def frame(self, image):
         self.words.extend(frame_words(image))
@@ -413,6 +416,16 @@ def case_config():
     stim.packet(settings_body(24, 256, low=30, high=60, split=3, merge=4, reserved=0x07))
     stim.frame(scene(256, 24, 4, discs=4, bands=3))
     stim.idle(10)
+
+    # the smallest tolerances split chains into runs of a few edgels, whose
+    # merge tests often fall within a few units of the decision threshold
+    stim.packet(settings_body(24, 256, split=1, merge=0))
+    stim.idle(4)
+    stim.frame(scene(256, 24, 500, discs=4, bands=3, strokes=6))
+    stim.packet(settings_body(24, 256, split=1, merge=1))
+    stim.idle(4)
+    stim.frame(scene(256, 24, 502, discs=4, bands=3, strokes=6))
+    stim.idle(10)
     finish("config", stim, report=strip_table)
 
 
@@ -436,6 +449,10 @@ def case_capacity():
     canvas.pattern(0, 5, W, 16, dots(4, 3, 1, 1.3))
     canvas.pattern(3, 16, 240, 26, dots(3, 4, 0, 0.8))
     stim.frame(canvas.pixels(32, noise=0))
+
+    # the only refused packet of this case: a valid body that gives its length as 11
+    stim.packet(settings_body(H, W, low=40, length=11))
+    stim.idle(4)
     stim.frame(scene(W, H, 33))
     finish("capacity", stim, report=strip_table)
 
@@ -450,6 +467,10 @@ def case_frame_faults():
     stim = Stim()
     opening(stim, H, W)
     stim.frame(scene(W, H, 41))
+
+    # the only refused packet of this case: tlast on the ninth and tenth body bytes
+    stim.packet(settings_body(H, W, low=4), tlast_at=(8, 9))
+    stim.idle(4)
 
     # early start of frame in strip 2
     words = frame_words(scene(W, H, 42, discs=4, strokes=6))
@@ -501,6 +522,11 @@ def case_contours():
     canvas = Canvas(W, H)
     canvas.band(560, -2, -60, 50, 4.5)
     stim.frame(canvas.pixels(51))
+
+    # the only refused packet of this case: no tlast on the tenth body byte,
+    # so the eleventh byte, which carries it, is discarded while waiting for SOF
+    stim.packet(settings_body(H, W, split=4) + [0x00], tlast_at=10)
+    stim.idle(4)
 
     # 45-degree band going left and a top-left corner
     canvas = Canvas(W, H)
