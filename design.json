@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/func.sdc"
+      "flow/constraints/edgel_linker.sdc"
     ]
   },
   "goal": {

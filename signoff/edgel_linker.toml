@@ -12,9 +12,9 @@ patience = 4
 # ============================================================================
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/edgel_linker/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/edgel_linker/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/edgel_linker/base/6_final.gds"
+synth = "build/results/ihp-sg13g2/edgel_linker/base/1_2_yosys.v"
+odb   = "build/results/ihp-sg13g2/edgel_linker/base/6_final.odb"
+gds   = "build/results/ihp-sg13g2/edgel_linker/base/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -22,11 +22,11 @@ gds   = "build/flow/results/ihp-sg13g2/edgel_linker/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/func.sdc"]
+sdc  = ["flow/constraints/edgel_linker.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/constraints/shift.sdc"]
+sdc  = ["flow/constraints/edgel_linker.sdc"]
 
 # ============================================================================
 # Memories

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Flow settings for the edgel linker
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = edgel_linker
+export PLATFORM    = ihp-sg13g2
+export NUM_CORES   = 4
+
+# ============================================================================
+# Sources and views
+# ============================================================================
+
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = flow/constraints/edgel_linker.sdc
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Every stage after synthesis times the slow and the fast corner together.
+# Synthesis maps against the slow corner, where setup is signed off.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export ABC_AREA               = 1
+export SYNTH_HIERARCHICAL     = 0
+
+# The clock gate wrapper keeps its own level around sg13g2_slgcp_1. Yosys
+# stops on a kept module that nothing instantiates, so it is named only once
+# the RTL uses it.
+CLOCK_GATE_USERS          = $(shell grep -l -E '^ *clock_gate ' $(VERILOG_FILES))
+export SYNTH_KEEP_MODULES = $(if $(CLOCK_GATE_USERS),clock_gate)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is computed in the floorplan hook from the scan netlist's area
+export PRE_FLOORPLAN_TCL  = flow/lib/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/floorplan.tcl
+export MAKE_TRACKS        = flow/lib/setup.tcl
+export FASTROUTE_TCL      = flow/lib/setup.tcl
+export PDN_TCL            = flow/lib/pdn.tcl
+
+# The floorplan hook places the SRAMs, so the macro placer finds them fixed
+# and leaves them. Its halo is the plan's.
+export MACRO_PLACE_HALO   = 10 10
+
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Chains are stitched by location after the first global placement, so that
+# pin placement and the timing-driven placement see them
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan.tcl
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1

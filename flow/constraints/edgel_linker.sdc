@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# edgel_linker.sdc
+# Timing constraints for the func and shift modes
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# The flow reads this file with no mode set. It then times func, but leaves
+# scan_en free so that the shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$mode eq "shift"} {
+  set core_period 40.0
+  set rx_period   40.0
+} else {
+  set core_period 8.474
+  set rx_period   10.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk   -period $rx_period   [get_ports rx_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks rx_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk rx_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# test_mode and scan_en are static within a mode: both low in func, both high
+# in shift. The flow holds only test_mode, so that scan paths are repaired.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================================
+# Port drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every budget counts from the mean clock arrival at the registers
+set core_outside [at_mean_arrival core_clk]
+set rx_outside   [at_mean_arrival rx_clk]
+
+set core_half [expr {0.5 * $core_period}]
+set rx_half   [expr {0.5 * $rx_period}]
+
+if {$mode eq "shift"} {
+  set pixel_budget  $rx_half
+  set vertex_budget $core_half
+  set status_budget $core_half
+} else {
+  set pixel_budget  4.5
+  set vertex_budget 3.8
+  set status_budget 4.6
+}
+
+# West port (rx_clk)
+set rx_inputs [get_ports {pixel_* rx_rst_n scan_in[0]}]
+set_input_delay {*}$rx_outside -min 0.0           $rx_inputs
+set_input_delay {*}$rx_outside -max $rx_half      [get_ports {rx_rst_n scan_in[0]}]
+set_input_delay {*}$rx_outside -max $pixel_budget [get_ports pixel_*]
+set_output_delay {*}$rx_outside -min 0.0     [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -max $rx_half [get_ports {scan_out[0]}]
+
+# East port (core_clk)
+set core_chains   {1 2 3 4 5 6 7}
+set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core_outside -min 0.0        [get_ports core_rst_n]
+set_input_delay {*}$core_outside -max $core_half [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0        $core_scan_in
+set_input_delay {*}$core_outside -max $core_half $core_scan_in
+set_output_delay {*}$core_outside -min 0.0            [get_ports {vertex_* status_*}]
+set_output_delay {*}$core_outside -max $vertex_budget [get_ports vertex_*]
+set_output_delay {*}$core_outside -max $status_budget [get_ports status_*]
+set_output_delay {*}$core_outside -min 0.0        $core_scan_out
+set_output_delay {*}$core_outside -max $core_half $core_scan_out
+
+# Test controls reach registers of both clocks
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -min 0.0        $test_inputs
+set_input_delay {*}$core_outside -max $core_half $test_inputs
+set_input_delay {*}$rx_outside   -min 0.0        $test_inputs -add_delay
+set_input_delay {*}$rx_outside   -max $rx_half   $test_inputs -add_delay
+
+# ============================================================================
+# Crossings between rx_clk and core_clk
+# ============================================================================
+
+set crossing_ns 8.0
+
+# Gray pointers into the far side's synchronizers. A pointer changes one bit
+# per step, so only the skew between bits must stay within a core period.
+set write_pointer_sync [get_pins u_cdc.g_write_pointer_sync*.u_sync.meta*/D]
+set read_pointer_sync  [get_pins u_cdc.g_read_pointer_sync*.u_sync.meta*/D]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks rx_clk]   -to $write_pointer_sync
+set_false_path -hold                             -from [get_clocks rx_clk]   -to $write_pointer_sync
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+set_false_path -hold                             -from [get_clocks core_clk] -to $read_pointer_sync
+
+# FIFO words read by the core side. A word is written at least two rx_clk
+# cycles before its pointer reaches the core side, so the bound covers it.
+set fifo_read [get_pins u_cdc.beat_q*/D]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks rx_clk] -to $fifo_read
+set_false_path -hold                             -from [get_clocks rx_clk] -to $fifo_read
+
+# Reset synchronizer inputs. Either raw reset clears the other domain's
+# synchronizer, whose release is retimed there. In shift both clocks run at
+# one period and phase, so these paths are timed as they are.
+set core_side_reset [get_pins u_input_reset.*/RESET_B]
+set rx_side_reset   [get_pins u_rx_reset.*/RESET_B]
+if {$mode ne "shift"} {
+  set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rx_rst_n]   -to $core_side_reset
+  set_false_path -hold                             -from [get_ports rx_rst_n]   -to $core_side_reset
+  set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports core_rst_n] -to $rx_side_reset
+  set_false_path -hold                             -from [get_ports core_rst_n] -to $rx_side_reset
+}
+
+# ============================================================================
+# Merge test
+# ============================================================================
+
+# The merge test operands (test_*) are loaded once and held for five cycles
+# until merge_decision captures. Assertions in segment_merger check both.
+set merge_operands [get_cells u_merger.test_*]
+set merge_decision [get_cells u_merger.merge_decision*]
+set_multicycle_path 5 -setup -from $merge_operands -to $merge_decision
+# Hold stays at the launch edge, since the operands change only after the capture
+set_multicycle_path 4 -hold  -from $merge_operands -to $merge_decision
