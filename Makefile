@@ -40,8 +40,6 @@ SIGNOFF = signoff run signoff/edgel_linker.toml -j $(NUM_JOBS)
 NUM_JOBS ?= 4
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CASES = $(shell python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
-SRAM_MODELS = $(foreach macro,512x32 512x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 cases:
 	python3 tests/gen_cases.py
@@ -49,12 +47,13 @@ cases:
 bench: cases
 	$(SIGNOFF) --only lock,design,bench --out $(WORK_HOME)/signoff-bench
 
-# The bench again with the RTL's assertions active, which hold the merge test's multicycle path
-assert-bench: cases
+# The bench again with the RTL's assertions active, which hold the merge test's multicycle path.
+# It takes the macro and cell models that the bench check wrote.
+assert-bench: function
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module edgel_linker_tb \
 	  --Mdir $(WORK_HOME)/assert-bench -o bench -Itb -Irtl \
-	  $(SRAM_MODELS) $(RTL_FILES) tb/edgel_linker_tb.sv > $(WORK_HOME)/assert-bench.log 2>&1
+	  $(WORK_HOME)/signoff-function/bench/models.sv $(RTL_FILES) tb/edgel_linker_tb.sv > $(WORK_HOME)/assert-bench.log 2>&1
 	for name in $(CASES); do \
 	  $(WORK_HOME)/assert-bench/bench +test=$$name +period_ns=8.474 | grep -v '^- ' | tail -1 | tee $(WORK_HOME)/assert-$$name.log; \
 	  tail -1 $(WORK_HOME)/assert-$$name.log | grep -qx 'BENCH PASS' || exit 1; \

@@ -7,6 +7,7 @@ module config_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic [7:0]  beat_data,
   input  logic        beat_user,
@@ -246,7 +247,26 @@ module config_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The staged and frame settings load only on a packet or a start of frame,
+  // so each set sits behind a clock gate of its own.
+  logic staged_clk;
+  logic frame_clk;
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (packet_accept),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (start_frame),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_height    <= DEFAULT_HEIGHT;
       staged_width     <= DEFAULT_WIDTH;
@@ -255,7 +275,7 @@ module config_decoder (
       staged_split_tol <= DEFAULT_SPLIT;
       staged_merge_tol <= DEFAULT_MERGE;
       staged_reserved  <= '0;
-    end else if (packet_accept) begin
+    end else begin
       staged_height    <= packet_height[12:0];
       staged_width     <= packet_width[11:0];
       staged_low       <= body_byte[5];
@@ -270,7 +290,7 @@ module config_decoder (
   // Frame settings and counters
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frm_width     <= DEFAULT_WIDTH;
       frm_height    <= DEFAULT_HEIGHT;
@@ -281,7 +301,7 @@ module config_decoder (
       frm_reserved  <= '0;
       last_column   <= 11'(DEFAULT_WIDTH - 12'd1);
       last_row      <= 12'(DEFAULT_HEIGHT - 13'd1);
-    end else if (start_frame) begin
+    end else begin
       frm_width     <= staged_width;
       frm_height    <= staged_height;
       frm_low       <= staged_low;

@@ -107,6 +107,7 @@ module edgel_linker #(
     .clk           (core_clk),
     .rst_n         (core_side_rst_n),
     .in_rst_n      (core_input_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_user     (beat_user),

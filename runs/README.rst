@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of flow runs of the edgel linker
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own. Timing is at the slow corner (1.08 V, 125 C) with 5%
+derate and the setup uncertainty of the specification, estimated from
+placement parasitics with ideal clocks. Area is standard-cell area without
+the SRAMs. A dash marks a figure that the run did not reach.
+
+=====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
+Run    RTL       Stage reached       Cells           WNS (ns)    TNS (ns)  Hold      Overflow    DRC    Area (um2)  Record
+=====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
+r01    c6f8463*  synthesis           67,326          -           -         -         -           -      915,277     r01_first_synthesis.rst
+r02    ddc4b88   detailed placement  59,718          -4.53       -698      -         -           -      1,144,000   r02_trial_placement.rst
+r03    ddc4b88   mutants             -               -           -         -         -           -      -           r03_mutation_reading.rst
+=====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
+
+A star marks a run on working files just before that commit. Cells are
+logic cells after synthesis, without the buffers that ABC inserts
+and the flow removes. r02's area is at global placement, after buffering.
