@@ -14,6 +14,7 @@ export NUM_CORES   = 4
 export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = flow/constraints/edgel_linker.sdc
+export DESIGN_SDC        := flow/constraints/edgel_linker.sdc
 
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist \
@@ -38,11 +39,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 export ABC_AREA               = 1
 export SYNTH_HIERARCHICAL     = 0
 
-# The clock gate wrapper keeps its own level around sg13g2_slgcp_1. Yosys
-# stops on a kept module that nothing instantiates, so it is named only once
-# the RTL uses it.
-CLOCK_GATE_USERS          = $(shell grep -l -E '^ *clock_gate ' $(VERILOG_FILES))
-export SYNTH_KEEP_MODULES = $(if $(CLOCK_GATE_USERS),clock_gate)
+# The clock gate wrapper instantiates sg13g2_slgcp_1 itself, so the cell
+# survives flattening as it is and needs no mapping of its own.
 
 # ============================================================================
 # Floorplan

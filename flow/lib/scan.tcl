@@ -28,6 +28,10 @@ puts "Scan flops: $core_flops on core_clk, $rx_flops on rx_clk, at most $chain_l
 # chain by location.
 if {[llength [[ord::get_db_block] getRows]] == 0} {
   scan_replace
+
+  # scan_replace swaps every flop for a new instance, which leaves the
+  # exceptions that name flops empty. Reading the constraints again restores them.
+  source $::env(DESIGN_SDC)
 } else {
   execute_dft_plan
 }
