@@ -47,29 +47,29 @@ where a 2:1 address mux gives each strip buffer to the chainer or the splitter.
 The ports are listed in the following table. Every output is driven from a
 flop.
 
-=====================  ====  =====  =======  ====  ===================================================
-Port                   Dir   Width  Clock    Edge  Use
-=====================  ====  =====  =======  ====  ===================================================
-rx_clk                 in    1               west  100 MHz, asynchronous to core_clk
-rx_rst_n               in    1               west  rx_clk domain reset, asserted low
-pixel_tdata            in    8      rx_clk   west  pixel or configuration byte
-pixel_tvalid           in    1      rx_clk   west  beat valid, no backpressure
-pixel_tuser            in    1      rx_clk   west  start of frame, or packet marker with pixel_tlast
-pixel_tlast            in    1      rx_clk   west  end of row, end of packet, or packet marker
-core_clk               in    1               east  118 MHz
-core_rst_n             in    1               east  core_clk domain reset, asserted low
-vertex_tdata           out   32     core_clk east  x in bits 15:0, y in bits 31:16, both unsigned 12.4
-vertex_tvalid          out   1      core_clk east  beat valid, the sink always accepts
-vertex_tlast           out   1      core_clk east  last vertex of a polyline
-status_overflow        out   1      core_clk east  sticky, see section 5
-status_split_limited   out   1      core_clk east  sticky
-status_config_error    out   1      core_clk east  sticky
-status_frame_error     out   1      core_clk east  sticky
-test_mode              in    1               south 0 in func, 1 in shift; bypasses the reset synchronizers
-scan_en                in    1               south shift enable and clock gate test enable
-scan_in                in    8               south scan chain inputs
-scan_out               out   8               south scan chain outputs
-=====================  ====  =====  =======  ====  ===================================================
+=====================  ====  =====  =========  =====  ===================================================
+Port                   Dir   Width  Clock      Edge   Use
+=====================  ====  =====  =========  =====  ===================================================
+rx_clk                 in    1                 west   100 MHz, asynchronous to core_clk
+rx_rst_n               in    1                 west   rx_clk domain reset, asserted low
+pixel_tdata            in    8      rx_clk     west   pixel or configuration byte
+pixel_tvalid           in    1      rx_clk     west   beat valid, no backpressure
+pixel_tuser            in    1      rx_clk     west   start of frame, or packet marker with pixel_tlast
+pixel_tlast            in    1      rx_clk     west   end of row, end of packet, or packet marker
+core_clk               in    1                 east   118 MHz
+core_rst_n             in    1                 east   core_clk domain reset, asserted low
+vertex_tdata           out   32     core_clk   east   x in bits 15:0, y in bits 31:16, both unsigned 12.4
+vertex_tvalid          out   1      core_clk   east   beat valid, the sink always accepts
+vertex_tlast           out   1      core_clk   east   last vertex of a polyline
+status_overflow        out   1      core_clk   east   sticky, see section 5
+status_split_limited   out   1      core_clk   east   sticky
+status_config_error    out   1      core_clk   east   sticky
+status_frame_error     out   1      core_clk   east   sticky
+test_mode              in    1                 south  0 in func, 1 in shift; bypasses the reset synchronizers
+scan_en                in    1                 south  shift enable and clock gate test enable
+scan_in                in    8                 south  scan chain inputs
+scan_out               out   8                 south  scan chain outputs
+=====================  ====  =====  =========  =====  ===================================================
 
 Input ports are driven by ``sg13g2_buf_4`` and outputs load 20 fF. In ``func``
 the pixel inputs arrive 4.5 ns after rx_clk, vertices must be valid 3.8 ns

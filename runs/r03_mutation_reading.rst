@@ -27,10 +27,10 @@ The two writes became one loop over the four lanes with constant indices
 passes its bars. Its survivors were answered with new stimulus, and the nine
 that remain change nothing at the ports (README, section on open items).
 
-==========  ==================================  ==================================
-Run         All modules                         Control logic
-==========  ==================================  ==================================
-first       error, no mutant drawn              -
-second      passed, 10 survivors noted          passed
-after tests 26 of 30 caught (86.7%)             15 of 20 caught (75%)
-==========  ==================================  ==================================
+===========  ==================================  ==================================
+Run          All modules                         Control logic
+===========  ==================================  ==================================
+first        error, no mutant drawn              -
+second       passed, 10 survivors noted          passed
+after tests  26 of 30 caught (86.7%)             15 of 20 caught (75%)
+===========  ==================================  ==================================
