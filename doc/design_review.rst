@@ -107,15 +107,15 @@ column is a testbench run compared with the reference model.
 |         | after its last row.                  |          | localizer. It is split under the       |                                  |
 |         |                                      |          | budget B_last.                         |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
-| S3      | H = 1,025 or 1,028. The frame's last | high     | A frame height that is not a multiple  | run ``config`` (heights 1,024,   |
-|         | strip has one or four rows, so its   |          | of 8 is a configuration error.         | 1,025, 1,028 and 1,032)          |
-|         | last pixel comes with, or one row    |          |                                        |                                  |
+| S3      | H = 1,025 or 1,028. The frame's last | high     | A frame height that is not a multiple  | run ``config`` (heights 1,025    |
+|         | strip has one or four rows, so its   |          | of 8 is a configuration error.         | and 1,028 refused, 16 and 24     |
+|         | last pixel comes with, or one row    |          |                                        | accepted)                        |
 |         | after, the completion of the strip   |          |                                        |                                  |
 |         | above it, and the strip latency      |          |                                        |                                  |
 |         | cannot be met.                       |          |                                        |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
 | S4      | The flush reserve ignored the        | high     | A flush sends at most one vertex per   | runs ``capacity`` and            |
-|         | single-port vertex FIFO, which needs |          | two cycles, so reads keep pace with    | ``deadline`` (240 of 250 chains  |
+|         | single-port vertex FIFO, which needs |          | two cycles, so reads keep pace with    | ``deadline`` (up to 242 chains   |
 |         | a write and a read for every vertex. |          | writes and the FIFO never fills. The   | waiting at 256-pixel rows)       |
 |         |                                      |          | reserve is 1,058 cycles of flush plus  |                                  |
 |         |                                      |          | about 60 of output latency, 1,120 in   |                                  |
