@@ -161,6 +161,68 @@ module polyline_splitter #(
     return group;
   endfunction
 
+  // Carry-save rows for the squarers and the tolerance product
+  localparam int WIDE = 48;
+  localparam int ROWS = 32;
+
+  typedef logic [WIDE-1:0] wide_t;
+
+  typedef struct packed {
+    wide_t sum;
+    wide_t carry;
+  } redundant_t;
+
+  function automatic redundant_t compress(input wide_t a, input wide_t b, input wide_t c);
+    redundant_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Wallace reduction of the first `used` rows to a sum and a carry vector
+  function automatic redundant_t reduce(input wide_t rows [ROWS], input int used);
+    wide_t level [ROWS];
+    wide_t next [ROWS];
+    redundant_t pair;
+    int count;
+    int groups;
+    level = rows;
+    count = used;
+    for (int step = 0; step < 10; step++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        for (int j = 0; j < ROWS; j++) begin
+          next[j] = '0;
+        end
+        for (int j = 0; j < ROWS / 3; j++) begin
+          if (j < groups) begin
+            pair = compress(level[3*j], level[3*j+1], level[3*j+2]);
+            next[2*j] = pair.sum;
+            next[2*j+1] = pair.carry;
+          end
+        end
+        for (int j = 0; j < 2; j++) begin
+          if (3 * groups + j < count) begin
+            next[2 * groups + j] = level[3 * groups + j];
+          end
+        end
+        level = next;
+        count = 2 * groups + count % 3;
+      end
+    end
+    pair.sum = level[0];
+    pair.carry = level[1];
+    return pair;
+  endfunction
+
+  // Row i of value^2, each cross term a_i*a_j counted once at weight 2^(i+j+1)
+  function automatic wide_t square_row(input wide_t value, input int i);
+    if (value[i]) begin
+      return ((value >> (i + 1)) << (2 * i + 2)) | (wide_t'(1) << (2 * i));
+    end
+    return '0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -248,8 +310,8 @@ module polyline_splitter #(
   group_t      cand_split;
   group_t      cand_pop;
 
-  logic [25:0]        dmax;
-  logic [51:0]        dmax_square;
+  logic [23:0]        dmax;
+  logic [47:0]        dmax_square;
   logic [11:0]        sum_n;
   logic signed [25:0] sum_u;
   logic signed [18:0] sum_v;
@@ -257,10 +319,13 @@ module polyline_splitter #(
   logic [22:0]        sum_vv;
   logic signed [30:0] sum_uv;
 
-  logic signed [16:0] chord_x;
-  logic signed [8:0]  chord_y;
-  logic [33:0]        chord_square;
-  logic [49:0]        threshold;
+  logic [14:0]        chord_length_x;
+  logic [7:0]         chord_length_y;
+  redundant_t         chord_partial;
+  redundant_t         threshold_partial;
+  logic [19:0]        threshold_low;
+  logic               threshold_carry;
+  logic [46:0]        threshold;
 
   // ---------------------------------------------------------------------------
   // Common events
@@ -308,7 +373,7 @@ module polyline_splitter #(
   assign full = depth[4];
 
   // decision cycle: compare of registered operands, then select only
-  assign greater = (dmax_square > {2'b00, threshold});
+  assign greater = (dmax_square > {1'b0, threshold});
   assign take_split = greater & ~full;
   assign decision_split = decision & ~deadline & take_split;
   assign decision_accept = decision & (deadline | ~take_split);
@@ -858,19 +923,51 @@ module polyline_splitter #(
   // ---------------------------------------------------------------------------
   // Chord and tolerance
   // ---------------------------------------------------------------------------
+  logic [16:0] chord_dx;
   logic [16:0] chord_dy;
+  logic [16:0] reverse_dx;
+  logic [16:0] reverse_dy;
 
+  assign chord_dx = {1'b0, g_x} - {1'b0, fx_now};
   assign chord_dy = {1'b0, g_y} - {1'b0, fy_now};
+  assign reverse_dx = {1'b0, fx_now} - {1'b0, g_x};
+  assign reverse_dy = {1'b0, fy_now} - {1'b0, g_y};
 
+  // X is below 2^15 and |dY| at most 136
   always_ff @(posedge clk) begin
-    logic signed [33:0] wide_x;
-    logic signed [33:0] wide_y;
-    wide_x = 34'(chord_x);
-    wide_y = 34'(chord_y);
-    chord_x <= $signed({1'b0, g_x}) - $signed({1'b0, fx_now});
-    chord_y <= chord_dy[8:0];
-    chord_square <= wide_x * wide_x + wide_y * wide_y;
-    threshold <= tol_square * chord_square;
+    chord_length_x <= chord_dx[16] ? reverse_dx[14:0] : chord_dx[14:0];
+    chord_length_y <= chord_dy[16] ? reverse_dy[7:0] : chord_dy[7:0];
+  end
+
+  // The threshold takes three more cycles, which a chord always has before its decision
+  always_ff @(posedge clk) begin
+    wide_t square_rows [ROWS];
+    wide_t product_rows [ROWS];
+    redundant_t product;
+    logic [20:0] low;
+    for (int i = 0; i < ROWS; i++) begin
+      square_rows[i] = '0;
+    end
+    for (int i = 0; i < 15; i++) begin
+      square_rows[i] = square_row(wide_t'(chord_length_x), i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      square_rows[15 + i] = square_row(wide_t'(chord_length_y), i);
+    end
+    chord_partial <= reduce(square_rows, 23);
+
+    for (int i = 0; i < 16; i++) begin
+      product_rows[2*i] = tol_square[i] ? chord_partial.sum << i : '0;
+      product_rows[2*i+1] = tol_square[i] ? chord_partial.carry << i : '0;
+    end
+    product = reduce(product_rows, 32);
+    low = 21'(product.sum[19:0]) + 21'(product.carry[19:0]);
+    threshold_partial <= product;
+    threshold_low <= low[19:0];
+    threshold_carry <= low[20];
+
+    threshold <= {27'(threshold_partial.sum[46:20]) + 27'(threshold_partial.carry[46:20]) + 27'(threshold_carry),
+                  threshold_low};
   end
 
   // ---------------------------------------------------------------------------
@@ -878,9 +975,12 @@ module polyline_splitter #(
   // ---------------------------------------------------------------------------
   logic [L-1:0]              lane_accept;
   logic                      lane_first;
-  logic signed [16:0]        lane_dx [L];
-  logic signed [8:0]         lane_dy [L];
-  logic signed [14:0]        lane_u [L];
+  logic signed [15:0]        along_factor [L];
+  logic signed [15:0]        along_factor_negative [L];
+  logic signed [15:0]        across_factor [L];
+  logic signed [15:0]        across_factor_negative [L];
+  logic [7:0]                lane_length_y [L];
+  logic signed [13:0]        lane_u [L];
   logic signed [6:0]         lane_v [L];
   logic [15:0]               lane_px [L];
   logic [15:0]               lane_py [L];
@@ -900,16 +1000,23 @@ module polyline_splitter #(
   always_ff @(posedge clk) begin
     logic [16:0] difference_x;
     logic [16:0] difference_y;
+    logic [16:0] reverse_x;
+    logic [16:0] reverse_y;
     logic [16:0] offset_x;
     logic [16:0] offset_y;
     for (int i = 0; i < L; i++) begin
       difference_x = {1'b0, lane_x[i]} - {1'b0, fx_now};
       difference_y = {1'b0, lane_y[i]} - {1'b0, fy_now};
+      reverse_x = {1'b0, fx_now} - {1'b0, lane_x[i]};
+      reverse_y = {1'b0, fy_now} - {1'b0, lane_y[i]};
       offset_x = {1'b0, lane_x[i]} - {1'b0, hx_now};
       offset_y = {1'b0, lane_y[i]} - {1'b0, hy_now};
-      lane_dx[i] <= difference_x;
-      lane_dy[i] <= difference_y[8:0];
-      lane_u[i] <= offset_x[16:2];
+      along_factor[i] <= difference_y[16] ? reverse_dx[15:0] : chord_dx[15:0];
+      along_factor_negative[i] <= difference_y[16] ? chord_dx[15:0] : reverse_dx[15:0];
+      across_factor[i] <= chord_dy[16] ? reverse_x[15:0] : difference_x[15:0];
+      across_factor_negative[i] <= chord_dy[16] ? difference_x[15:0] : reverse_x[15:0];
+      lane_length_y[i] <= difference_y[16] ? reverse_y[7:0] : difference_y[7:0];
+      lane_u[i] <= offset_x[15:2];
       lane_v[i] <= offset_y[8:2];
       lane_px[i] <= lane_x[i];
       lane_py[i] <= lane_y[i];
@@ -923,12 +1030,12 @@ module polyline_splitter #(
   // ---------------------------------------------------------------------------
   logic [L-1:0]              product_accept;
   logic                      product_first;
-  logic signed [26:0]        cross_product [L];
-  logic signed [26:0]        cross_negative [L];
+  logic signed [24:0]        cross_product [L];
+  logic signed [24:0]        cross_negative [L];
   logic [28:0]               product_uu [L];
   logic [12:0]               product_vv [L];
   logic signed [21:0]        product_uv [L];
-  logic signed [14:0]        product_u [L];
+  logic signed [13:0]        product_u [L];
   logic signed [6:0]         product_v [L];
   logic [15:0]               product_px [L];
   logic [15:0]               product_py [L];
@@ -945,35 +1052,73 @@ module polyline_splitter #(
     end
   end
 
+  // The signs of dY and of each lane's dy are folded into the 16-bit factors one
+  // stage early, from the chord that the chord registers take in the same cycle.
+  // |dY| enters in radix 4 with digits -2..2, which only select a factor or its
+  // negative. |cross| stays below 2^24 inside a strip.
   always_ff @(posedge clk) begin
-    logic signed [26:0] along;
-    logic signed [26:0] across;
-    logic signed [26:0] wide_chord_x;
-    logic signed [26:0] wide_chord_y;
-    logic signed [26:0] wide_dx;
-    logic signed [26:0] wide_dy;
-    logic signed [29:0] wide_u;
-    logic signed [29:0] wide_v;
-    logic signed [29:0] square_u;
-    logic signed [29:0] square_v;
-    logic signed [29:0] mixed;
-    wide_chord_x = 27'(chord_x);
-    wide_chord_y = 27'(chord_y);
+    wide_t cross_rows [ROWS];
+    wide_t negative_rows [ROWS];
+    redundant_t cross_sum;
+    redundant_t negative_sum;
+    logic [9:0] chord_bits;
+    logic [2:0] digit;
+    wide_t factor;
+    wide_t factor_negative;
+    logic signed [26:0] square_u;
+    logic signed [13:0] square_v;
+    logic signed [21:0] mixed;
+    chord_bits = {2'b00, chord_length_y};
     for (int i = 0; i < L; i++) begin
-      wide_dx = 27'(lane_dx[i]);
-      wide_dy = 27'(lane_dy[i]);
-      wide_u = 30'(lane_u[i]);
-      wide_v = 30'(lane_v[i]);
-      along = wide_chord_x * wide_dy;
-      across = wide_chord_y * wide_dx;
-      square_u = wide_u * wide_u;
-      square_v = wide_v * wide_v;
-      mixed = wide_u * wide_v;
-      cross_product[i] <= along - across;
-      cross_negative[i] <= across - along;
-      product_uu[i] <= square_u[28:0];
+      for (int j = 0; j < ROWS; j++) begin
+        cross_rows[j] = '0;
+        negative_rows[j] = '0;
+      end
+      for (int j = 0; j < 8; j++) begin
+        cross_rows[j] = lane_length_y[i][j] ? wide_t'(along_factor[i]) << j : '0;
+        negative_rows[j] = lane_length_y[i][j] ? wide_t'(along_factor_negative[i]) << j : '0;
+      end
+      factor = wide_t'(across_factor[i]);
+      factor_negative = wide_t'(across_factor_negative[i]);
+      for (int k = 0; k < 5; k++) begin
+        if (k == 0) begin
+          digit = {chord_bits[1], chord_bits[0], 1'b0};
+        end else begin
+          digit = chord_bits[2*k+1 -: 3];
+        end
+        case (digit)
+          3'b001, 3'b010: begin
+            cross_rows[8 + k] = factor_negative << (2 * k);
+            negative_rows[8 + k] = factor << (2 * k);
+          end
+          3'b011: begin
+            cross_rows[8 + k] = factor_negative << (2 * k + 1);
+            negative_rows[8 + k] = factor << (2 * k + 1);
+          end
+          3'b100: begin
+            cross_rows[8 + k] = factor << (2 * k + 1);
+            negative_rows[8 + k] = factor_negative << (2 * k + 1);
+          end
+          3'b101, 3'b110: begin
+            cross_rows[8 + k] = factor << (2 * k);
+            negative_rows[8 + k] = factor_negative << (2 * k);
+          end
+          default: begin
+            cross_rows[8 + k] = '0;
+            negative_rows[8 + k] = '0;
+          end
+        endcase
+      end
+      cross_sum = reduce(cross_rows, 13);
+      negative_sum = reduce(negative_rows, 13);
+      square_u = 27'(lane_u[i]) * 27'(lane_u[i]);
+      square_v = 14'(lane_v[i]) * 14'(lane_v[i]);
+      mixed = 22'(lane_u[i]) * 22'(lane_v[i]);
+      cross_product[i] <= cross_sum.sum[24:0] + cross_sum.carry[24:0];
+      cross_negative[i] <= negative_sum.sum[24:0] + negative_sum.carry[24:0];
+      product_uu[i] <= 29'(unsigned'(square_u));
       product_vv[i] <= square_v[12:0];
-      product_uv[i] <= mixed[21:0];
+      product_uv[i] <= mixed;
       product_u[i] <= lane_u[i];
       product_v[i] <= lane_v[i];
       product_px[i] <= lane_px[i];
@@ -986,15 +1131,24 @@ module polyline_splitter #(
   // ---------------------------------------------------------------------------
   // Lane stage 3: farthest edgel and moment sums
   // ---------------------------------------------------------------------------
-  logic [25:0]        distance [L];
+  logic [23:0]        distance [L];
   logic [L-1:0]       wins;
-  logic [25:0]        dmax_base;
+  logic [23:0]        dmax_base;
+  redundant_t         winner_square;
+  logic [20:0]        winner_low;
+  redundant_t         square_partial;
+  logic [19:0]        square_low;
+  logic               square_carry;
+  logic               square_load;
 
   always_comb begin
+    wide_t rows [ROWS];
+    redundant_t lane_square;
+    logic [20:0] lane_low;
     for (int i = 0; i < L; i++) begin
-      distance[i] = cross_product[i][26] ? cross_negative[i][25:0] : cross_product[i][25:0];
+      distance[i] = cross_product[i][24] ? cross_negative[i][23:0] : cross_product[i][23:0];
     end
-    dmax_base = product_first ? 26'd0 : dmax;
+    dmax_base = product_first ? 24'd0 : dmax;
     wins = '0;
     for (int i = 0; i < L; i++) begin
       wins[i] = product_accept[i] & (distance[i] > dmax_base);
@@ -1005,6 +1159,22 @@ module polyline_splitter #(
         if (j > i) begin
           wins[i] = wins[i] & ~(product_accept[j] & (distance[j] > distance[i]));
         end
+      end
+    end
+    winner_square = '0;
+    winner_low = '0;
+    for (int i = 0; i < L; i++) begin
+      for (int j = 0; j < ROWS; j++) begin
+        rows[j] = '0;
+      end
+      for (int j = 0; j < 24; j++) begin
+        rows[j] = square_row(wide_t'(distance[i]), j);
+      end
+      lane_square = reduce(rows, 24);
+      lane_low = 21'(lane_square.sum[19:0]) + 21'(lane_square.carry[19:0]);
+      if (wins[i]) begin
+        winner_square = lane_square;
+        winner_low = lane_low;
       end
     end
   end
@@ -1022,38 +1192,87 @@ module polyline_splitter #(
         m_y <= product_py[i];
       end
     end
-    dmax_square <= dmax * dmax;
+  end
+
+  // dmax^2 follows dmax one cycle later, from the winner's carry-save square
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_load <= 1'b0;
+    end else begin
+      square_load <= product_first | (|wins);
+    end
   end
 
   always_ff @(posedge clk) begin
+    square_partial <= winner_square;
+    square_low <= winner_low[19:0];
+    square_carry <= winner_low[20];
+    if (square_load) begin
+      dmax_square <= {28'(square_partial.sum[47:20]) + 28'(square_partial.carry[47:20]) + 28'(square_carry),
+                      square_low};
+    end
+  end
+
+  // Moment sums: the wide ones add in two halves, and the pending carry is
+  // absorbed in the cycle after the last product, which comes before the decision.
+  logic [18:0] sum_uu_low;
+  logic [18:0] sum_uu_high;
+  logic [1:0]  carry_uu;
+  logic [15:0] sum_uv_low;
+  logic [14:0] sum_uv_high;
+  logic [1:0]  carry_uv;
+  logic [12:0] sum_u_low;
+  logic [12:0] sum_u_high;
+  logic [1:0]  carry_u;
+
+  assign sum_uu = {sum_uu_high, sum_uu_low};
+  assign sum_uv = {sum_uv_high, sum_uv_low};
+  assign sum_u = {sum_u_high, sum_u_low};
+
+  always_ff @(posedge clk) begin
     logic [11:0]        add_n;
-    logic signed [25:0] add_u;
     logic signed [18:0] add_v;
-    logic [37:0]        add_uu;
     logic [22:0]        add_vv;
-    logic signed [30:0] add_uv;
+    logic [20:0]        low_uu;
+    logic [18:0]        high_uu;
+    logic [17:0]        low_uv;
+    logic [14:0]        high_uv;
+    logic [14:0]        low_u;
+    logic [12:0]        high_u;
     add_n = product_first ? 12'd0 : sum_n;
-    add_u = product_first ? 26'sd0 : sum_u;
     add_v = product_first ? 19'sd0 : sum_v;
-    add_uu = product_first ? 38'd0 : sum_uu;
     add_vv = product_first ? 23'd0 : sum_vv;
-    add_uv = product_first ? 31'sd0 : sum_uv;
+    low_uu = product_first ? 21'd0 : {2'b00, sum_uu_low};
+    high_uu = product_first ? 19'd0 : sum_uu_high + 19'(carry_uu);
+    low_uv = product_first ? 18'd0 : {2'b00, sum_uv_low};
+    high_uv = product_first ? 15'd0 : sum_uv_high + 15'(carry_uv);
+    low_u = product_first ? 15'd0 : {2'b00, sum_u_low};
+    high_u = product_first ? 13'd0 : sum_u_high + 13'(carry_u);
     for (int i = 0; i < L; i++) begin
       if (product_accept[i]) begin
         add_n = add_n + 12'd1;
-        add_u = add_u + 26'(product_u[i]);
         add_v = add_v + 19'(product_v[i]);
-        add_uu = add_uu + 38'(product_uu[i]);
         add_vv = add_vv + 23'(product_vv[i]);
-        add_uv = add_uv + 31'(product_uv[i]);
+        low_uu = low_uu + 21'(product_uu[i][18:0]);
+        high_uu = high_uu + 19'(product_uu[i][28:19]);
+        low_uv = low_uv + 18'(product_uv[i][15:0]);
+        high_uv = high_uv + 15'(signed'(product_uv[i][21:16]));
+        low_u = low_u + 15'(product_u[i][12:0]);
+        high_u = high_u + 13'(signed'(product_u[i][13:13]));
       end
     end
     sum_n <= add_n;
-    sum_u <= add_u;
     sum_v <= add_v;
-    sum_uu <= add_uu;
     sum_vv <= add_vv;
-    sum_uv <= add_uv;
+    sum_uu_low <= low_uu[18:0];
+    sum_uu_high <= high_uu;
+    carry_uu <= low_uu[20:19];
+    sum_uv_low <= low_uv[15:0];
+    sum_uv_high <= high_uv;
+    carry_uv <= low_uv[17:16];
+    sum_u_low <= low_u[12:0];
+    sum_u_high <= high_u;
+    carry_u <= low_u[14:13];
   end
 
   // ---------------------------------------------------------------------------
