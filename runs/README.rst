@@ -20,6 +20,7 @@ r01    c6f8463*  synthesis           67,326          -           -         -    
 r02    ddc4b88   detailed placement  59,718          -4.53       -698      -         -           -      1,144,000   r02_trial_placement.rst
 r03    ddc4b88   mutants             -               -           -         -         -           -      -           r03_mutation_reading.rst
 r04    9a6399a   detailed placement  65,500          -4.75       -210      -         -           -      1,222,343   r04_placement_multicycle.rst
+r05    dc90946   detailed placement  66,669          -2.41       -88.3     -         -           -      1,223,143   r05_placement_pipelined_splitter.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. Cells are
