@@ -16,21 +16,31 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
-.PHONY: all cases bench assert-bench function synth floorplan place check-floorplan early ci clean
+.PHONY: all cases bench assert-bench function synth floorplan place cts route finish check-floorplan \
+        check-clock-tree scan-shift reset-xcheck early signoff ci clean
 
-all: place
+all: finish
 
-synth:
-	$(ORFS) synth
+# ============================================================================
+# Flow
+# ============================================================================
 
-floorplan:
-	$(ORFS) floorplan
+# A stage runs again only when the content of its inputs changed, so a fresh
+# checkout reuses the results of an earlier run in the same build folder.
+NUM_CORES ?= 8
+STAGE = python3 scripts/flow_stage.py --results $(RESULTS) --stamps $(WORK_HOME)/stamps --threads $(NUM_CORES)
 
-place:
-	$(ORFS) place
+synth floorplan place cts route finish:
+	$(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS)
+
+check-clock-tree: cts
+	python3 scripts/check_clock_tree.py $(RESULTS)/4_cts.odb
+
+scan-shift: finish
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
 
 # ============================================================================
 # Verification
@@ -62,14 +72,28 @@ assert-bench: function
 function: cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff-function
 
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck
+
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+# The whole sign-off of the level, from a clean build folder to GDS, with the
+# project's own checks of what the command does not measure
+signoff: finish
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) || status=1; \
+	python3 scripts/check_clock_tree.py $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \
+	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: function assert-bench place early check-floorplan
+ci: function assert-bench reset-xcheck place early check-floorplan
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

@@ -5,7 +5,7 @@
 
 export DESIGN_NAME = edgel_linker
 export PLATFORM    = ihp-sg13g2
-export NUM_CORES   = 4
+export NUM_CORES  ?= 8
 
 # ============================================================================
 # Sources and views
@@ -71,3 +71,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit limits every net to a fanout of 8, clocks included. Leaves hold at
+# most 6 sinks, so that the leaves named in leaf_groups.tcl keep free slots.
+export CTS_CLUSTER_SIZE     = 6
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# SRAM clock taps, named leaves and the constraints read again after the tree
+export PRE_CTS_TCL            = flow/lib/clock_prepare.tcl
+export POST_CTS_TCL           = flow/lib/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = flow/lib/route.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Decap cells break the kit's Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

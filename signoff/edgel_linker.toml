@@ -53,11 +53,18 @@ reason = "Gray-coded FIFO pointers, one bit changes per beat"
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n", "core_rst_n"]
+modes  = ["func"]
 reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears"
 
 [[crossing]]
+scheme = "other"
+from   = ["rx_rst_n", "core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives every reset pin directly from the ports"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.fifo_word*"]
+from   = ["u_cdc.entry*"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
 
 # ============================================================================

@@ -80,9 +80,9 @@ if {$mode eq "shift"} {
 }
 
 # West port (rx_clk)
-set rx_inputs [get_ports {pixel_* rx_rst_n scan_in[0]}]
+set rx_inputs [get_ports {pixel_* scan_in[0]}]
 set_input_delay {*}$rx_outside -min 0.0           $rx_inputs
-set_input_delay {*}$rx_outside -max $rx_half      [get_ports {rx_rst_n scan_in[0]}]
+set_input_delay {*}$rx_outside -max $rx_half      [get_ports {scan_in[0]}]
 set_input_delay {*}$rx_outside -max $pixel_budget [get_ports pixel_*]
 set_output_delay {*}$rx_outside -min 0.0     [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -max $rx_half [get_ports {scan_out[0]}]
@@ -91,8 +91,6 @@ set_output_delay {*}$rx_outside -max $rx_half [get_ports {scan_out[0]}]
 set core_chains   {1 2 3 4 5 6 7}
 set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay {*}$core_outside -min 0.0        [get_ports core_rst_n]
-set_input_delay {*}$core_outside -max $core_half [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0        $core_scan_in
 set_input_delay {*}$core_outside -max $core_half $core_scan_in
 set_output_delay {*}$core_outside -min 0.0            [get_ports {vertex_* status_*}]
@@ -107,6 +105,14 @@ set_input_delay {*}$core_outside -min 0.0        $test_inputs
 set_input_delay {*}$core_outside -max $core_half $test_inputs
 set_input_delay {*}$rx_outside   -min 0.0        $test_inputs -add_delay
 set_input_delay {*}$rx_outside   -max $rx_half   $test_inputs -add_delay
+
+# With scan_en free in the flow, each of its budgets would also be timed into
+# the other clock's registers at the clocks' closest edges. The flow drops
+# those pairs, which only shift times, with both clocks on one waveform.
+if {$mode eq "flow"} {
+  set_false_path -from [get_clocks rx_clk]   -through $test_inputs -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks rx_clk]
+}
 
 # ============================================================================
 # Crossings between rx_clk and core_clk
@@ -129,16 +135,23 @@ set fifo_read [get_pins u_cdc.beat_q*/D]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks rx_clk] -to $fifo_read
 set_false_path -hold                             -from [get_clocks rx_clk] -to $fifo_read
 
-# Reset synchronizer inputs. Either raw reset clears the other domain's
-# synchronizer, whose release is retimed there. In shift both clocks run at
-# one period and phase, so these paths are timed as they are.
-set core_side_reset [get_pins u_input_reset.*/RESET_B]
-set rx_side_reset   [get_pins u_rx_reset.*/RESET_B]
-if {$mode ne "shift"} {
-  set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rx_rst_n]   -to $core_side_reset
-  set_false_path -hold                             -from [get_ports rx_rst_n]   -to $core_side_reset
-  set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports core_rst_n] -to $rx_side_reset
-  set_false_path -hold                             -from [get_ports core_rst_n] -to $rx_side_reset
+# Resets
+# Outside shift both raw resets are asynchronous and reach only the reset
+# synchronizers, whose release is retimed in each domain. They get a bound
+# instead of a port budget, because a budget from the east edge plus the
+# tree's latency would leave no time to reach the west synchronizer. In shift
+# test_mode passes the raw resets to every register, so they are clocked
+# ports there.
+set raw_resets  [get_ports {rx_rst_n core_rst_n}]
+set reset_pins  [get_pins {u_rx_reset.*/RESET_B u_core_reset.*/RESET_B u_input_reset.*/RESET_B}]
+if {$mode eq "shift"} {
+  set_input_delay {*}$rx_outside   -min 0.0        [get_ports rx_rst_n]
+  set_input_delay {*}$rx_outside   -max $rx_half   [get_ports rx_rst_n]
+  set_input_delay {*}$core_outside -min 0.0        [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -max $core_half [get_ports core_rst_n]
+} else {
+  set_max_delay $crossing_ns -ignore_clock_latency -from $raw_resets -to $reset_pins
+  set_false_path -hold                             -from $raw_resets -to $reset_pins
 }
 
 # ============================================================================

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# flow_stage.py
+# Runs a flow stage when its inputs' content changed
+# ----------------------------------------------------------------------------
+
+import argparse
+import glob
+import hashlib
+import os
+import subprocess
+import sys
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Each stage: the flow targets that run it, its result, its own input files
+# and the sections of flow/config.mk that it reads. A stage's digest also
+# holds the digest of the stage before it, so a change reruns every later one.
+# Synthesis takes its clock period from the configuration, and the floorplan
+# reads the constraints afresh after scan replacement, so they enter there.
+STAGES = [
+    ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb",
+     ["rtl/*.sv"], ["", "Sources and views", "Synthesis"]),
+    ("floorplan", ["do-floorplan"], "2_floorplan.odb",
+     ["flow/constraints/*.sdc", "flow/lib/setup.tcl", "flow/lib/floorplan.tcl", "flow/lib/pdn.tcl", "flow/lib/scan.tcl"], ["Floorplan"]),
+    ("place", ["do-place"], "3_place.odb",
+     ["flow/lib/scan.tcl"], ["Placement"]),
+    ("cts", ["do-cts"], "4_cts.odb",
+     ["flow/lib/clock_prepare.tcl", "flow/lib/clock.tcl", "flow/lib/leaf_groups.tcl"], ["Clock tree"]),
+    ("route", ["do-route"], "5_route.odb",
+     ["flow/lib/route.tcl"], ["Routing"]),
+    ("finish", ["do-finish", "do-gds"], "6_final.gds",
+     [], ["Finishing"]),
+]
+
+CONFIG = "flow/config.mk"
+
+
+def config_sections(path):
+    sections = {"": []}
+    title = ""
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        ruled = line.startswith("# ====")
+        if ruled and index + 2 < len(lines) and lines[index + 2].startswith("# ===="):
+            title = lines[index + 1].lstrip("# ").strip()
+            sections.setdefault(title, [])
+            continue
+        sections[title].append(line)
+    return sections
+
+
+def stage_digest(previous, patterns, titles, sections, threads):
+    digest = hashlib.sha256(previous.encode())
+    digest.update(f"threads {threads}\n".encode())
+    for pattern in patterns:
+        names = sorted(glob.glob(pattern))
+        if not names:
+            sys.exit(f"flow_stage: no file matches {pattern}")
+        for name in names:
+            digest.update(name.encode())
+            digest.update(open(name, "rb").read())
+    for title in titles:
+        if title not in sections:
+            sys.exit(f"flow_stage: {CONFIG} has no section '{title}'")
+        digest.update("\n".join(sections[title]).encode())
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage")
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--stamps", required=True)
+    parser.add_argument("--threads", required=True)
+    parser.add_argument("flow", nargs=argparse.REMAINDER, help="flow make command, after --")
+    args = parser.parse_args()
+    command = args.flow[1:] if args.flow[:1] == ["--"] else args.flow
+
+    names = [stage[0] for stage in STAGES]
+    if args.stage not in names:
+        sys.exit(f"flow_stage: unknown stage {args.stage}")
+    sections = config_sections(CONFIG)
+    os.makedirs(args.stamps, exist_ok=True)
+
+    previous = ""
+    for name, targets, result, patterns, titles in STAGES:
+        digest = stage_digest(previous, patterns, titles, sections, args.threads)
+        previous = digest
+        stamp = os.path.join(args.stamps, name + ".sha256")
+        recorded = open(stamp).read().strip() if os.path.exists(stamp) else ""
+        done = os.path.exists(os.path.join(args.results, result))
+        if recorded == digest and done:
+            print(f"flow_stage: {name} is up to date")
+        else:
+            print(f"flow_stage: running {name}")
+            if os.path.exists(stamp):
+                os.remove(stamp)
+            subprocess.run(command + targets, check=True)
+            if not os.path.exists(os.path.join(args.results, result)):
+                sys.exit(f"flow_stage: {name} left no {result}")
+            with open(stamp, "w") as handle:
+                handle.write(digest + "\n")
+        if name == args.stage:
+            break
+
+
+if __name__ == "__main__":
+    main()
