@@ -74,7 +74,8 @@ scan_out               out   8                 south  scan chain outputs
 Input ports are driven by ``sg13g2_buf_4`` and outputs load 20 fF. In ``func``
 the pixel inputs arrive 4.5 ns after rx_clk, vertices must be valid 3.8 ns
 and status flags 4.6 ns before core_clk, each counted from the mean clock
-arrival at the port registers. Every other budget is half the period.
+arrival at the port registers. Every other budget is half the period, except
+that the reset ports have none outside ``shift`` (section 7.2).
 
 3 Input stream
 ==============
@@ -492,8 +493,11 @@ input hold.
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain, which test_mode bypasses. Either reset also
 clears the other side of the pixel FIFO through a synchronizer in that
-domain, so the FIFO is always emptied as a whole. The effect of each reset is
-given in the following table.
+domain, so the FIFO is always emptied as a whole. Outside ``shift`` both
+reset ports are asynchronous inputs with no port budget, and their paths to
+the reset synchronizers are bounded by 8.0 ns. In ``shift`` test_mode passes
+them to every register, and they are timed as clocked ports at half the
+period. The effect of each reset is given in the following table.
 
 ==================  ========================================================================
 Reset               Effect
@@ -508,6 +512,29 @@ covers the asynchronous assertion in both domains and the two-cycle release.
 No port accepts a transfer while the logic behind it is in reset. A beat in
 the first two rx_clk cycles after a release is discarded, one in the third may
 be, and the input then waits for a start of frame.
+
+7.3 Clock tree
+--------------
+
+Each clock has one tree from its port, built to the kit's fanout limit of 8,
+with leaves of at most six sinks. The configuration registers behind their
+two clock gates get subtrees of their own below the gates. The SRAM clock
+pins are not sinks of the tree builder. After the tree is built, each SRAM
+joins the net above its nearest core_clk leaf whose arrival at the slow
+corner lies nearest the registers' mean arrival less 0.5 ns, on a net with a
+free slot.
+
+The leaves that clock the configuration registers and the segment controller
+hold at most six sinks and are named ``clk_leaf_config_N`` and
+``clk_leaf_segment_N``, so that the late change of section 11 can add its
+flops to them without a new buffer. The registers of each group are listed
+by name pattern in the flow's leaf group file. Where the tree builder leaves
+such a leaf with more sinks, the farthest ones move to the nearest leaf of the
+same clock gate that has a free slot, or to a copy of the leaf buffer on the
+same input net, so that every sink keeps its number of levels.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from its mean arrival.
 
 8 Memories
 ==========
