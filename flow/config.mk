@@ -103,3 +103,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/lib/route.tcl
 
 # Decap cells break the kit's Metal1 spacing rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# The SRAM layouts for the GDS merge
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
