@@ -223,6 +223,41 @@ module polyline_splitter #(
     return '0;
   endfunction
 
+  // Carry-select add with a carry in. The bits from `split` up are added for
+  // both carries and picked by the carry out of the bits below. Each carry
+  // enters as an extra low bit, which keeps synthesis from sharing the first
+  // upper sum and rippling through an incrementer behind it.
+  function automatic wide_t select_add(input wide_t a, input wide_t b, input logic carry, input int split);
+    wide_t           mask;
+    wide_t           upper_a;
+    wide_t           upper_b;
+    logic [WIDE+1:0] low;
+    wide_t           high_zero;
+    logic [WIDE:0]   high_one;
+    mask = (wide_t'(1) << split) - wide_t'(1);
+    upper_a = a >> split;
+    upper_b = b >> split;
+    low = {1'b0, a & mask, carry} + {1'b0, b & mask, carry};
+    high_zero = upper_a + upper_b;
+    high_one = {upper_a, 1'b1} + {upper_b, 1'b1};
+    if (low[split + 1]) begin
+      return (high_one[WIDE:1] << split) | (low[WIDE:1] & mask);
+    end
+    return (high_zero << split) | (low[WIDE:1] & mask);
+  endfunction
+
+  // One-hot radix-4 digit of bits {b(2k+1), b(2k), b(2k-1)}, in the order
+  // plus one, plus two, minus two, minus one
+  function automatic logic [3:0] booth_digit(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 4'b0001;
+      3'b011:         return 4'b0010;
+      3'b100:         return 4'b0100;
+      3'b101, 3'b110: return 4'b1000;
+      default:        return 4'b0000;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -319,8 +354,15 @@ module polyline_splitter #(
   logic [22:0]        sum_vv;
   logic signed [30:0] sum_uv;
 
+  logic [14:0]        chord_forward_x;
+  logic [14:0]        chord_reverse_x;
+  logic               chord_negative_x;
+  logic [7:0]         chord_forward_y;
+  logic [7:0]         chord_reverse_y;
+  logic               chord_negative_y;
   logic [14:0]        chord_length_x;
   logic [7:0]         chord_length_y;
+  logic [3:0]         chord_digit [5];
   redundant_t         chord_partial;
   redundant_t         threshold_partial;
   logic [19:0]        threshold_low;
@@ -344,6 +386,7 @@ module polyline_splitter #(
   logic        t_kept;
   logic        fetch_check;
   logic        greater;
+  logic        low_greater;
   logic        take_split;
   logic        decision_split;
   logic        decision_accept;
@@ -372,8 +415,10 @@ module polyline_splitter #(
   assign empty = (depth == 5'd0);
   assign full = depth[4];
 
-  // decision cycle: compare of registered operands, then select only
-  assign greater = (dmax_square > {1'b0, threshold});
+  // decision cycle: compare of registered operands, then select only. The
+  // low 20 bits were compared a cycle earlier (low_greater).
+  assign greater = (dmax_square[47:20] > {1'b0, threshold[46:20]})
+                 | ((dmax_square[47:20] == {1'b0, threshold[46:20]}) & low_greater);
   assign take_split = greater & ~full;
   assign decision_split = decision & ~deadline & take_split;
   assign decision_accept = decision & (deadline | ~take_split);
@@ -933,10 +978,41 @@ module polyline_splitter #(
   assign reverse_dx = {1'b0, fx_now} - {1'b0, g_x};
   assign reverse_dy = {1'b0, fy_now} - {1'b0, g_y};
 
-  // X is below 2^15 and |dY| at most 136
+  // X is below 2^15 and |dY| at most 136. Both differences are registered
+  // and the sign picks one behind the register, which keeps the sign out of
+  // the path from the chain banks.
   always_ff @(posedge clk) begin
-    chord_length_x <= chord_dx[16] ? reverse_dx[14:0] : chord_dx[14:0];
-    chord_length_y <= chord_dy[16] ? reverse_dy[7:0] : chord_dy[7:0];
+    chord_forward_x <= chord_dx[14:0];
+    chord_reverse_x <= reverse_dx[14:0];
+    chord_negative_x <= chord_dx[16];
+    chord_forward_y <= chord_dy[7:0];
+    chord_reverse_y <= reverse_dy[7:0];
+    chord_negative_y <= chord_dy[16];
+  end
+
+  assign chord_length_x = chord_negative_x ? chord_reverse_x : chord_forward_x;
+  assign chord_length_y = chord_negative_y ? chord_reverse_y : chord_forward_y;
+
+  // Radix-4 digits of |dY| for lane stage 2. Both differences are decoded
+  // and the sign of dY picks one, so the sign passes a single multiplexer
+  // and stage 2 starts from registered one-hot selects.
+  always_ff @(posedge clk) begin
+    logic [9:0] forward_bits;
+    logic [9:0] reverse_bits;
+    logic [2:0] forward_triple;
+    logic [2:0] reverse_triple;
+    forward_bits = {2'b00, chord_dy[7:0]};
+    reverse_bits = {2'b00, reverse_dy[7:0]};
+    for (int k = 0; k < 5; k++) begin
+      if (k == 0) begin
+        forward_triple = {forward_bits[1:0], 1'b0};
+        reverse_triple = {reverse_bits[1:0], 1'b0};
+      end else begin
+        forward_triple = forward_bits[2*k+1 -: 3];
+        reverse_triple = reverse_bits[2*k+1 -: 3];
+      end
+      chord_digit[k] <= chord_dy[16] ? booth_digit(reverse_triple) : booth_digit(forward_triple);
+    end
   end
 
   // The threshold takes three more cycles, which a chord always has before its decision
@@ -966,7 +1042,7 @@ module polyline_splitter #(
     threshold_low <= low[19:0];
     threshold_carry <= low[20];
 
-    threshold <= {27'(threshold_partial.sum[46:20]) + 27'(threshold_partial.carry[46:20]) + 27'(threshold_carry),
+    threshold <= {27'(select_add(threshold_partial.sum >> 20, threshold_partial.carry >> 20, threshold_carry, 14)),
                   threshold_low};
   end
 
@@ -1054,21 +1130,22 @@ module polyline_splitter #(
 
   // The signs of dY and of each lane's dy are folded into the 16-bit factors one
   // stage early, from the chord that the chord registers take in the same cycle.
-  // |dY| enters in radix 4 with digits -2..2, which only select a factor or its
-  // negative. |cross| stays below 2^24 inside a strip.
+  // |dY| enters in radix 4 with digits -2..2, whose one-hot selects only pick a
+  // factor or its negative. |cross| stays below 2^24 inside a strip.
   always_ff @(posedge clk) begin
     wide_t cross_rows [ROWS];
     wide_t negative_rows [ROWS];
     redundant_t cross_sum;
     redundant_t negative_sum;
-    logic [9:0] chord_bits;
-    logic [2:0] digit;
     wide_t factor;
     wide_t factor_negative;
+    wide_t plus_one;
+    wide_t plus_two;
+    wide_t minus_two;
+    wide_t minus_one;
     logic signed [26:0] square_u;
     logic signed [13:0] square_v;
     logic signed [21:0] mixed;
-    chord_bits = {2'b00, chord_length_y};
     for (int i = 0; i < L; i++) begin
       for (int j = 0; j < ROWS; j++) begin
         cross_rows[j] = '0;
@@ -1081,41 +1158,26 @@ module polyline_splitter #(
       factor = wide_t'(across_factor[i]);
       factor_negative = wide_t'(across_factor_negative[i]);
       for (int k = 0; k < 5; k++) begin
-        if (k == 0) begin
-          digit = {chord_bits[1], chord_bits[0], 1'b0};
-        end else begin
-          digit = chord_bits[2*k+1 -: 3];
-        end
-        case (digit)
-          3'b001, 3'b010: begin
-            cross_rows[8 + k] = factor_negative << (2 * k);
-            negative_rows[8 + k] = factor << (2 * k);
-          end
-          3'b011: begin
-            cross_rows[8 + k] = factor_negative << (2 * k + 1);
-            negative_rows[8 + k] = factor << (2 * k + 1);
-          end
-          3'b100: begin
-            cross_rows[8 + k] = factor << (2 * k + 1);
-            negative_rows[8 + k] = factor_negative << (2 * k + 1);
-          end
-          3'b101, 3'b110: begin
-            cross_rows[8 + k] = factor << (2 * k);
-            negative_rows[8 + k] = factor_negative << (2 * k);
-          end
-          default: begin
-            cross_rows[8 + k] = '0;
-            negative_rows[8 + k] = '0;
-          end
-        endcase
+        plus_one = {WIDE{chord_digit[k][0]}};
+        plus_two = {WIDE{chord_digit[k][1]}};
+        minus_two = {WIDE{chord_digit[k][2]}};
+        minus_one = {WIDE{chord_digit[k][3]}};
+        cross_rows[8 + k] = (plus_one & (factor_negative << (2 * k)))
+                          | (plus_two & (factor_negative << (2 * k + 1)))
+                          | (minus_two & (factor << (2 * k + 1)))
+                          | (minus_one & (factor << (2 * k)));
+        negative_rows[8 + k] = (plus_one & (factor << (2 * k)))
+                             | (plus_two & (factor << (2 * k + 1)))
+                             | (minus_two & (factor_negative << (2 * k + 1)))
+                             | (minus_one & (factor_negative << (2 * k)));
       end
       cross_sum = reduce(cross_rows, 13);
       negative_sum = reduce(negative_rows, 13);
       square_u = 27'(lane_u[i]) * 27'(lane_u[i]);
       square_v = 14'(lane_v[i]) * 14'(lane_v[i]);
       mixed = 22'(lane_u[i]) * 22'(lane_v[i]);
-      cross_product[i] <= cross_sum.sum[24:0] + cross_sum.carry[24:0];
-      cross_negative[i] <= negative_sum.sum[24:0] + negative_sum.carry[24:0];
+      cross_product[i] <= 25'(select_add(cross_sum.sum, cross_sum.carry, 1'b0, 13));
+      cross_negative[i] <= 25'(select_add(negative_sum.sum, negative_sum.carry, 1'b0, 13));
       product_uu[i] <= 29'(unsigned'(square_u));
       product_vv[i] <= square_v[12:0];
       product_uv[i] <= mixed;
@@ -1208,10 +1270,20 @@ module polyline_splitter #(
     square_low <= winner_low[19:0];
     square_carry <= winner_low[20];
     if (square_load) begin
-      dmax_square <= {28'(square_partial.sum[47:20]) + 28'(square_partial.carry[47:20]) + 28'(square_carry),
+      dmax_square <= {28'(select_add(square_partial.sum >> 20, square_partial.carry >> 20, square_carry, 14)),
                       square_low};
     end
   end
+
+  // The low bits of dmax^2 and of the threshold settle a cycle before their
+  // registers, so the decision compares only the upper bits
+  always_ff @(posedge clk) begin
+    low_greater <= (square_load ? square_low : dmax_square[19:0]) > threshold_low;
+  end
+
+  // Split compare check
+  greater_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    greater == (dmax_square > {1'b0, threshold}));
 
   // Moment sums: the wide ones add in two halves, and the pending carry is
   // absorbed in the cycle after the last product, which comes before the decision.

@@ -53,6 +53,74 @@ module segment_merger (
     logic [30:0]  suv;
   } moments_t;
 
+  // Reference sum of two moment sets, for the checks only
+  function automatic moments_t add_moments(input moments_t a, input moments_t b);
+    moments_t sum;
+    sum.n = a.n + b.n;
+    sum.su = a.su + b.su;
+    sum.sv = a.sv + b.sv;
+    sum.suu = a.suu + b.suu;
+    sum.svv = a.svv + b.svv;
+    sum.suv = a.suv + b.suv;
+    return sum;
+  endfunction
+
+  // Moment sums in two parts. The low SPLIT bits are added alone, and the
+  // bits above are added twice, without and with the carry from below, into
+  // separate registers. The load resolves the carry with a multiplexer,
+  // because synthesis turns a carry-select adder within one cycle back into
+  // a ripple adder.
+  localparam int SPLIT = 20;
+
+  typedef struct packed {
+    moments_t     zero;
+    moments_t     one;
+    logic [5:0]   carry;
+  } partial_t;
+
+  // Low part with its carry out
+  function automatic logic [SPLIT:0] low_part(input logic [39:0] a, input logic [39:0] b);
+    return {1'b0, a[SPLIT-1:0]} + {1'b0, b[SPLIT-1:0]};
+  endfunction
+
+  // Upper part, whose carry in enters as an extra low bit of both operands
+  function automatic logic [39-SPLIT:0] high_part(input logic [39:0] a, input logic [39:0] b, input logic carry);
+    logic [40-SPLIT:0] sum;
+    sum = {a[39:SPLIT], carry} + {b[39:SPLIT], carry};
+    return sum[40-SPLIT:1];
+  endfunction
+
+  function automatic partial_t partial_moments(input moments_t a, input moments_t b);
+    partial_t       partial;
+    logic [39:0]    left [6];
+    logic [39:0]    right [6];
+    logic [39:0]    zero [6];
+    logic [39:0]    one [6];
+    logic [SPLIT:0] low;
+    left = '{40'(a.n), 40'(a.su), 40'(a.sv), 40'(a.suu), 40'(a.svv), 40'(a.suv)};
+    right = '{40'(b.n), 40'(b.su), 40'(b.sv), 40'(b.suu), 40'(b.svv), 40'(b.suv)};
+    for (int f = 0; f < 6; f++) begin
+      low = low_part(left[f], right[f]);
+      partial.carry[5 - f] = low[SPLIT];
+      zero[f] = {high_part(left[f], right[f], 1'b0), low[SPLIT-1:0]};
+      one[f] = {high_part(left[f], right[f], 1'b1), low[SPLIT-1:0]};
+    end
+    partial.zero = {zero[0][10:0], zero[1][24:0], zero[2][17:0], zero[3][36:0], zero[4][21:0], zero[5][30:0]};
+    partial.one = {one[0][10:0], one[1][24:0], one[2][17:0], one[3][36:0], one[4][21:0], one[5][30:0]};
+    return partial;
+  endfunction
+
+  function automatic moments_t resolve_moments(input partial_t partial);
+    moments_t sum;
+    sum.n = partial.carry[5] ? partial.one.n : partial.zero.n;
+    sum.su = partial.carry[4] ? partial.one.su : partial.zero.su;
+    sum.sv = partial.carry[3] ? partial.one.sv : partial.zero.sv;
+    sum.suu = partial.carry[2] ? partial.one.suu : partial.zero.suu;
+    sum.svv = partial.carry[1] ? partial.one.svv : partial.zero.svv;
+    sum.suv = partial.carry[0] ? partial.one.suv : partial.zero.suv;
+    return sum;
+  endfunction
+
   // ==========================================================================
   // Input FIFO
   // ==========================================================================
@@ -60,11 +128,14 @@ module segment_merger (
   segment_t   fifo_entry [0:3];
   logic [1:0] fifo_write_ptr;
   logic [1:0] fifo_read_ptr;
+  logic [3:0] fifo_read_slot;
   logic [2:0] fifo_count;
   logic       fifo_push;
   logic       fifo_pop;
+  logic       fifo_empty;
   segment_t   incoming;
   segment_t   head;
+  moments_t   fifo_moments;
   logic       head_valid;
 
   // Moments are kept to their physical range. A strip holds at most 1,024
@@ -91,10 +162,28 @@ module segment_merger (
   // lost. Unscanned segments follow only the deadline of a strip, and with
   // the arrival spacing of the splitter the occupancy stays within four.
   // A full FIFO still takes a segment in a cycle that pops the head, because
-  // after a test the next pop can coincide with the fifth arrival.
+  // after a test the next pop can coincide with the fifth arrival. A test
+  // that starts a cycle late behind a push into an empty FIFO keeps this
+  // bound, and segment_kept checks it.
   assign fifo_push = seg_valid & ((fifo_count != 3'd4) | fifo_pop);
-  assign head = fifo_entry[fifo_read_ptr];
-  assign head_valid = (fifo_count != 3'd0);
+  assign fifo_empty = (fifo_count == 3'd0);
+  assign head_valid = ~fifo_empty;
+
+  // The head is read through two pointers. The one-hot slot reads the flags
+  // and end points that decide the pop, and the binary pointer reads the
+  // moments. Each pointer bit then drives only part of the read multiplexer.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (fifo_read_slot[i]) begin
+        head = head | fifo_entry[i];
+      end
+    end
+  end
+
+  assign fifo_moments = {fifo_entry[fifo_read_ptr].n, fifo_entry[fifo_read_ptr].su,
+                         fifo_entry[fifo_read_ptr].sv, fifo_entry[fifo_read_ptr].suu,
+                         fifo_entry[fifo_read_ptr].svv, fifo_entry[fifo_read_ptr].suv};
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
@@ -106,6 +195,7 @@ module segment_merger (
     if (!rst_n) begin
       fifo_write_ptr <= 2'd0;
       fifo_read_ptr <= 2'd0;
+      fifo_read_slot <= 4'b0001;
       fifo_count <= 3'd0;
     end else begin
       if (fifo_push) begin
@@ -113,6 +203,7 @@ module segment_merger (
       end
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 2'd1;
+        fifo_read_slot <= {fifo_read_slot[2:0], fifo_read_slot[3]};
       end
       if (fifo_push & ~fifo_pop) begin
         fifo_count <= fifo_count + 3'd1;
@@ -128,7 +219,6 @@ module segment_merger (
 
   logic [6:1]  decision_step;
   logic        pending_scanned;
-  logic        pending_merged;
   logic [15:0] pending_ex;
   logic [15:0] pending_ey;
   logic [15:0] current_ex;
@@ -144,12 +234,14 @@ module segment_merger (
   logic        no_merge;
   logic        decision_capture;
   logic        merge_decision;
+  logic        sums_fresh;
 
   // A segment is tested only against a scanned pending segment of its chain
   assign head_tested = ~head.first & ~head.unscanned & pending_scanned;
 
-  // A new test may start in the cycle that takes the previous decision
-  assign operand_load = ~(|decision_step[5:1]) & head_valid & head_tested;
+  // A new test may start in the cycle that takes the previous decision, once
+  // the candidate sums hold the current head
+  assign operand_load = ~(|decision_step[5:1]) & head_valid & head_tested & sums_fresh;
 
   // An untested segment may emit two vertices at once, so it waits until
   // the second vertex of the previous decision has left.
@@ -174,13 +266,10 @@ module segment_merger (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_scanned <= 1'b0;
-      pending_merged <= 1'b0;
     end else if (direct_decision) begin
       pending_scanned <= ~head.unscanned;
-      pending_merged <= 1'b0;
     end else if (test_decision) begin
       pending_scanned <= 1'b1;
-      pending_merged <= merge_decision;
     end
   end
 
@@ -207,13 +296,11 @@ module segment_merger (
   // ==========================================================================
 
   moments_t           segment_moments;
-  logic               base_merged;
-  logic [10:0]        base_n;
-  logic signed [24:0] base_su;
-  logic signed [17:0] base_sv;
-  logic [36:0]        base_suu;
-  logic [21:0]        base_svv;
-  logic signed [30:0] base_suv;
+  moments_t           test_moments;
+  moments_t           head_moments;
+  partial_t           sum_merged;
+  partial_t           sum_plain;
+  logic               head_current;
   logic [10:0]        test_n;
   logic signed [24:0] test_su;
   logic signed [17:0] test_sv;
@@ -222,43 +309,45 @@ module segment_merger (
   logic signed [30:0] test_suv;
   logic [7:0]         test_tol;
 
-  // The pending moments are the last sum after a merge, else the last
-  // segment. The decision is still in its register in the cycle that takes it.
-  assign base_merged = test_decision ? merge_decision : pending_merged;
-
-  always_comb begin
-    if (base_merged) begin
-      base_n = test_n;
-      base_su = test_su;
-      base_sv = test_sv;
-      base_suu = test_suu;
-      base_svv = test_svv;
-      base_suv = test_suv;
-    end else begin
-      base_n = segment_moments.n;
-      base_su = segment_moments.su;
-      base_sv = segment_moments.sv;
-      base_suu = segment_moments.suu;
-      base_svv = segment_moments.svv;
-      base_suv = segment_moments.suv;
-    end
-  end
+  assign test_moments = {test_n, test_su, test_sv, test_suu, test_svv, test_suv};
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      segment_moments <= {head.n, head.su, head.sv, head.suu, head.svv, head.suv};
+      segment_moments <= fifo_moments;
     end
   end
 
-  // Test operands
+  // Both candidate sums are formed every cycle, one on the last sum and one
+  // on the last segment, so the load only selects between registers. An empty
+  // FIFO passes the arriving segment, so that a head present in the capture
+  // cycle still loads in the decision cycle.
+  always_ff @(posedge clk) begin
+    head_moments <= fifo_empty ? {incoming.n, incoming.su, incoming.sv, incoming.suu, incoming.svv, incoming.suv}
+                               : fifo_moments;
+    sum_merged <= partial_moments(test_moments, head_moments);
+    sum_plain <= partial_moments(segment_moments, head_moments);
+  end
+
+  // head_current is set while head_moments holds the head, and sums_fresh
+  // while the sums hold the head and the pending moments. A pop changes both.
+  // The FIFO writes the read slot only when empty, or when full in a cycle
+  // that pops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_current <= 1'b0;
+      sums_fresh <= 1'b0;
+    end else begin
+      head_current <= fifo_empty ? seg_valid : ~fifo_pop;
+      sums_fresh <= head_current & ~fifo_pop;
+    end
+  end
+
+  // Test operands. The pending moments are the last sum after a merge, else
+  // the last segment.
   always_ff @(posedge clk) begin
     if (operand_load) begin
-      test_n <= base_n + head.n;
-      test_su <= base_su + $signed(head.su);
-      test_sv <= base_sv + $signed(head.sv);
-      test_suu <= base_suu + head.suu;
-      test_svv <= base_svv + head.svv;
-      test_suv <= base_suv + $signed(head.suv);
+      {test_n, test_su, test_sv, test_suu, test_svv, test_suv} <= merge_decision ? resolve_moments(sum_merged)
+                                                                                 : resolve_moments(sum_plain);
       test_tol <= head.tol;
     end
   end
@@ -384,9 +473,15 @@ module segment_merger (
   // Segments stay apart only when the fit error exceeds the tolerance
   assign fit_error = above_a & above_b & (spread_product > cross_square);
 
-  always_ff @(posedge clk) begin
-    if (decision_capture) begin
+  // The decision also selects the base of the next sum, which is the last
+  // segment after a direct decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_decision <= 1'b0;
+    end else if (decision_capture) begin
       merge_decision <= ~fit_error;
+    end else if (direct_decision) begin
+      merge_decision <= 1'b0;
     end
   end
 
@@ -398,6 +493,14 @@ module segment_merger (
 
   decision_timed: assert property (@(posedge clk) disable iff (!rst_n)
     decision_capture == $past(operand_load, 5));
+
+  // FIFO and sum checks
+  segment_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    !(seg_valid & (fifo_count == 3'd4) & ~fifo_pop));
+
+  sums_current: assert property (@(posedge clk) disable iff (!rst_n)
+    operand_load |-> (resolve_moments(merge_decision ? sum_merged : sum_plain)
+                      == add_moments(merge_decision ? test_moments : segment_moments, fifo_moments)));
 
   // ==========================================================================
   // Vertex output

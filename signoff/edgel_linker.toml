@@ -47,8 +47,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.write_gray*", "u_cdc.read_gray*"]
-reason = "Gray-coded FIFO pointers, one bit changes per beat"
+from   = ["u_cdc.write_gray*", "u_cdc.read_gray*", "u_cdc.read_bin[4]"]
+reason = "Gray-coded FIFO pointers, one bit changes per beat; synthesis merges the read pointer's Gray top bit with the equal binary top bit"
 
 [[crossing]]
 scheme = "reset"
