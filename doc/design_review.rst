@@ -49,16 +49,16 @@ column is a testbench run compared with the reference model.
 |         | split partly under each setting.     |          | carries its own copy of the chainer,   |                                  |
 |         |                                      |          | splitter and merger settings.          |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
-| R4      | The kit limits every net, clocks     | high     | The leaves that clock the              | leaf check after clock tree      |
-|         | included, to a fanout of 8. A tree   |          | configuration registers and the        | synthesis (not built yet)        |
+| R4      | The kit limits every net, clocks     | high     | The leaves that clock the              | scripts/check_clock_tree.py,     |
+|         | included, to a fanout of 8. A tree   |          | configuration registers and the        | passed on r06 (280 named leaves) |
 |         | built to that limit leaves no place  |          | segment controller keep at most six    |                                  |
 |         | for the late change's flops once it  |          | sinks and are named. The change is     |                                  |
 |         | is frozen, and the change needs      |          | budgeted at about 100 cells.           |                                  |
 |         | about 16 flops rather than five.     |          |                                        |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
 | R5      | A flop drives A_DIN of a 512x64      | high     | The SRAM clock pins are balanced about | SRAM hold and read paths at slow |
-|         | macro at the slow corner. Its hold   |          | 0.5 ns early, which helps the reads    | and fast in the first clock tree |
-|         | of 0.99 ns against 0.37 ns of        |          | and removes most of the hold. The      | run (not run yet)                |
+|         | macro at the slow corner. Its hold   |          | 0.5 ns early, which helps the reads    | and fast after the tree of r06;  |
+|         | of 0.99 ns against 0.37 ns of        |          | and removes most of the hold. The      | one miss after routing (pending) |
 |         | clock-to-output leaves -0.67 ns, and |          | setup of A_WEN and A_MEN is charged to |                                  |
 |         | a late SRAM clock, as first planned, |          | the input paths.                       |                                  |
 |         | makes it -1.07 ns.                   |          |                                        |                                  |

@@ -499,8 +499,9 @@ module segment_merger (
     !(seg_valid & (fifo_count == 3'd4) & ~fifo_pop));
 
   sums_current: assert property (@(posedge clk) disable iff (!rst_n)
-    operand_load |-> (resolve_moments(merge_decision ? sum_merged : sum_plain)
-                      == add_moments(merge_decision ? test_moments : segment_moments, fifo_moments)));
+    !operand_load
+    | (resolve_moments(merge_decision ? sum_merged : sum_plain)
+       == add_moments(merge_decision ? test_moments : segment_moments, fifo_moments)));
 
   // ==========================================================================
   // Vertex output

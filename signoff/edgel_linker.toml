@@ -76,3 +76,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "mux-D scan chains are stitched after placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["vertex_tdata[15]"]
+reason = "x is below 2,048 pixels, so the top bit of its 12.4 field is always 0; the port keeps the full 32-bit vertex word"
