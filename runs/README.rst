@@ -23,6 +23,7 @@ r04    9a6399a   detailed placement  65,500          -4.75       -210      -    
 r05    dc90946   detailed placement  66,669          -2.41       -88.3     -         -           -      1,223,143   r05_placement_pipelined_splitter.rst
 r06    dc90946   sign-off run        66,669          -1.35       -63.5     -0.110      0           see below  1,322,990   r06_first_full_pass.rst
 r07    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      1,163,328   r07_placement_registered_selects.rst
+r08    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      -           r08_placement_main_flow.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r06's timing
