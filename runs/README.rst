@@ -21,7 +21,7 @@ r02    ddc4b88   detailed placement  59,718          -4.53       -698      -    
 r03    ddc4b88   mutants             -               -           -         -         -           -      -           r03_mutation_reading.rst
 r04    9a6399a   detailed placement  65,500          -4.75       -210      -         -           -      1,222,343   r04_placement_multicycle.rst
 r05    dc90946   detailed placement  66,669          -2.41       -88.3     -         -           -      1,223,143   r05_placement_pipelined_splitter.rst
-r06    dc90946   sign-off run        66,669          -1.35       -63.5     -0.110      0           see below  1,322,990   r06_first_full_pass.rst
+r06    dc90946   sign-off run        66,669          -1.35       -63.5     -0.110    0           0      1,322,990   r06_first_full_pass.rst
 r07    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      1,163,328   r07_placement_registered_selects.rst
 r08    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      -           r08_placement_main_flow.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
@@ -30,6 +30,7 @@ A star marks a run on working files just before that commit. r06's timing
 is the sign-off command's, with extracted parasitics and propagated clocks;
 its hold figure is func at the fast corner, and shift missed hold by up to
 2.15 ns on the raw reset paths. Its overflow is at global routing, and its
-DRC count is the sign-off DRC of that run. Cells are
+DRC count is that of the sign-off decks that had finished when it was
+recorded (runs/r06_first_full_pass.rst). Cells are
 logic cells after synthesis, without the buffers that ABC inserts
 and the flow removes. r02's area is at global placement, after buffering.

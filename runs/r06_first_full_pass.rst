@@ -130,5 +130,11 @@ On the final database of this run, the floorplan check, the clock leaf check
 shift simulation (eight chains of 181, 960 six times and 954 flops) and the
 four-state reset check passed.
 
-The DRC result and the verdict of this run are recorded in runs/README.rst
-once the run has ended.
+DRC
+===
+
+The kit's decks ran on the merged GDS, in tiles over the die's 3.4 mm2.
+When this record was written, 85 minutes into the DRC, the front-end,
+back-end, wells and four of the six extra rule decks had finished with no
+marker, and two extra rule decks were still running. The run's verdict and
+the last two decks are therefore not recorded here.

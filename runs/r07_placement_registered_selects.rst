@@ -28,13 +28,13 @@ Two effects of this flow set the design. Wide adders map to ripple carry at
 to 200 loads is buffered as a chain of about 3 ns before the timing repair of
 the clock tree stage.
 
-=========  ===============================================================  ==========  ==========
-Attempt    Change                                                           WNS (ns)    TNS (ns)
-=========  ===============================================================  ==========  ==========
-1          both candidate sums registered, carry-select add in one cycle   -1.24       -16.2
-2          upper and lower halves of the sums across the register          -1.43       -548.8
-3          decision compare split, chord differences registered            -0.01       -0.01
-=========  ===============================================================  ==========  ==========
+=======  =============================================================  ========  ========
+Attempt  Change                                                         WNS (ns)  TNS (ns)
+=======  =============================================================  ========  ========
+1        both candidate sums registered, carry-select add in one cycle  -1.24     -16.2
+2        upper and lower halves of the sums across the register         -1.43     -548.8
+3        decision compare split, chord differences registered           -0.01     -0.01
+=======  =============================================================  ========  ========
 
 In attempt 1 ABC collapsed the carry-select adder back to a ripple, and the
 plain candidate sum missed by 1.24 ns. Attempt 2 fixed the merger, but its
