@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds the RTL files")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/reset_xcheck"))
     options = parser.parse_args()
+    # vvp runs inside the work folder, so every path given to it is absolute
+    options.work = os.path.abspath(options.work)
 
     design = json.load(open(os.path.join(ROOT, "design.json")))
     sources = [os.path.join(options.rtl, os.path.basename(path)) for path in design["files"]]
