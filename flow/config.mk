@@ -72,6 +72,12 @@ export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
+# Repair of slew and load at placement and global route aims 20% inside the
+# limits: the extracted load of the routed nets came out up to 75% above the
+# global route's estimate in run r06, and the ECO stage mends what is left.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -68,12 +68,15 @@ foreach root {core_clk rx_clk} {
   lappend queue $net
 }
 
+set pure_leaf [dict create]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set has_sink 0
+  set has_tree 0
   foreach load [net_loads $net] {
     set inst [$load getInst]
     if {[is_tree_cell $inst]} {
+      set has_tree 1
       set child "NULL"
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -92,6 +95,7 @@ while {[llength $queue]} {
   }
   if {$has_sink} {
     lappend leaf_nets $net
+    dict set pure_leaf [$net getName] [expr {!$has_tree}]
   }
 }
 puts "Clock tree nets: [dict size $parent], leaf nets: [llength $leaf_nets]"
@@ -126,11 +130,67 @@ proc clock_domain {net parent block} {
 
 # The tree builder clusters about leaf_limit sinks a leaf, but not exactly.
 # The sinks of a named leaf beyond the limit, farthest from its driver first,
-# move to the nearest leaf of the same clock gate that has a free slot.
+# move to the nearest leaf of the same clock gate that has a free slot and
+# lies within move_limit_um. A leaf qualifies only if it drives sinks alone:
+# a net that also feeds tree buffers spans its whole branch, and a sink on it
+# sees that net's slow edge. Without such a leaf, a copy of the full leaf's
+# buffer beside it takes the rest.
+set move_limit_um 100
 set domain [dict create]
 foreach net $leaf_nets {
   dict set domain [$net getName] [clock_domain $net $parent $block]
 }
+
+proc nearest_free_leaf {inst net leaf_nets domain pure_leaf leaf_limit limit_dbu} {
+  set best "NULL"
+  set best_distance 0
+  foreach other $leaf_nets {
+    if {$other eq $net || [dict get $domain [$other getName]] ne [dict get $domain [$net getName]]} {
+      continue
+    }
+    if {![dict get $pure_leaf [$other getName]] || [llength [net_loads $other]] >= $leaf_limit} {
+      continue
+    }
+    set other_driver [net_driver $other]
+    if {$other_driver eq "NULL"} {
+      continue
+    }
+    set distance [expr {abs([centre_x $inst] - [centre_x $other_driver])
+                        + abs([centre_y $inst] - [centre_y $other_driver])}]
+    if {$distance <= $limit_dbu && ($best eq "NULL" || $distance < $best_distance)} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set limit_dbu [ord::microns_to_dbu $move_limit_um]
+
+# Sinks that the tree builder left on a net that also feeds tree buffers move
+# to a nearby leaf first, for the same reason.
+set lifted 0
+foreach net $leaf_nets {
+  if {[dict get $pure_leaf [$net getName]]} {
+    continue
+  }
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {[is_tree_cell $inst]} {
+      continue
+    }
+    lassign [nearest_free_leaf $inst $net $leaf_nets $domain $pure_leaf $leaf_limit $limit_dbu] best distance
+    if {$best eq "NULL"} {
+      puts [format "Sink left on a branch net: %s on %s" [$inst getName] [$net getName]]
+      continue
+    }
+    $load disconnect
+    $load connect $best
+    incr lifted
+    puts [format "Sink lifted off a branch net: %s from %s to %s, %.0f um" [$inst getName] [$net getName] \
+            [$best getName] [ord::dbu_to_microns $distance]]
+  }
+}
+puts "Sinks lifted off branch nets: $lifted"
 
 set moved 0
 set copies 0
@@ -156,26 +216,7 @@ foreach net $leaf_nets {
   foreach entry [lrange $ranked 0 [expr {[llength $loads] - $leaf_limit - 1}]] {
     set load [lindex $entry 1]
     set inst [$load getInst]
-    set best "NULL"
-    set best_distance 0
-    foreach other $leaf_nets {
-      if {$other eq $net || [dict get $domain [$other getName]] ne [dict get $domain [$net getName]]} {
-        continue
-      }
-      if {[llength [net_loads $other]] >= $leaf_limit} {
-        continue
-      }
-      set other_driver [net_driver $other]
-      if {$other_driver eq "NULL"} {
-        continue
-      }
-      set distance [expr {abs([centre_x $inst] - [centre_x $other_driver])
-                          + abs([centre_y $inst] - [centre_y $other_driver])}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $other
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_free_leaf $inst $net $leaf_nets $domain $pure_leaf $leaf_limit $limit_dbu] best best_distance
     if {$best eq "NULL"} {
       # No leaf of this clock gate has room: a copy of the leaf buffer on the
       # same input net takes the rest, which keeps the number of levels.
@@ -206,8 +247,7 @@ foreach net $leaf_nets {
           [lindex $entry 1] disconnect
           [lindex $entry 1] connect $upper_net
         }
-        set first [[lindex $half 0 1] getInst]
-        $upper_copy setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+        $upper_copy setLocation [[$upper_driver getBBox] xMin] [[$upper_driver getBBox] yMin]
         $upper_copy setPlacementStatus PLACED
         foreach entry $half {
           set moved_net [[[lindex $entry 1] getInst] findITerm X]
@@ -221,9 +261,13 @@ foreach net $leaf_nets {
       $best setSigType CLOCK
       [$copy findITerm A] connect $input
       [$copy findITerm X] connect $best
-      $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      # Beside the full leaf's buffer, so that the input net keeps its span;
+      # detailed placement legalizes it
+      $copy setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
       $copy setPlacementStatus PLACED
       lappend leaf_nets $best
+      dict set pure_leaf [$best getName] 1
+      set best_distance [expr {abs([centre_x $inst] - [centre_x $driver]) + abs([centre_y $inst] - [centre_y $driver])}]
       dict set gated [$best getName] [dict get $gated [$net getName]]
       dict set domain [$best getName] [dict get $domain [$net getName]]
       dict set parent [$best getName] [$input getName]
