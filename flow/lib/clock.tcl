@@ -76,12 +76,15 @@ while {[llength $queue]} {
   foreach load [net_loads $net] {
     set inst [$load getInst]
     if {[is_tree_cell $inst]} {
-      set has_tree 1
       set child "NULL"
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
           set child [$iterm getNet]
         }
+      }
+      # Dummy loads of the tree builder drive nothing
+      if {$child ne "NULL"} {
+        set has_tree 1
       }
       if {$child ne "NULL" && ![dict exists $parent [$child getName]]} {
         dict set parent [$child getName] [$net getName]
