@@ -16,8 +16,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
-.PHONY: all cases bench assert-bench function synth floorplan place cts route finish check-floorplan \
-        check-clock-tree scan-shift reset-xcheck early signoff ci clean
+.PHONY: all cases bench assert-bench function synth floorplan place cts route eco finish check-floorplan \
+        check-clock-tree scan-shift views reset-xcheck early signoff ci clean
 
 all: finish
 
@@ -30,7 +30,7 @@ all: finish
 NUM_CORES ?= 8
 STAGE = python3 scripts/flow_stage.py --results $(RESULTS) --stamps $(WORK_HOME)/stamps --threads $(NUM_CORES)
 
-synth floorplan place cts route finish:
+synth floorplan place cts route eco finish:
 	$(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
 check-floorplan: place
@@ -41,6 +41,10 @@ check-clock-tree: cts
 
 scan-shift: finish
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
+
+# Abstract, netlist and one timing model a corner, each corner in a session of its own
+views: finish
+	python3 scripts/views.py --results $(RESULTS) -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
 # ============================================================================
 # Verification

@@ -496,8 +496,11 @@ clears the other side of the pixel FIFO through a synchronizer in that
 domain, so the FIFO is always emptied as a whole. Outside ``shift`` both
 reset ports are asynchronous inputs with no port budget, and their paths to
 the reset synchronizers are bounded by 8.0 ns. In ``shift`` test_mode passes
-them to every register, and they are timed as clocked ports at half the
-period. The effect of each reset is given in the following table.
+them to every register, and they are timed as clocked ports. Each reaches the
+registers of both clocks there, whose trees differ by about 3 ns in insertion
+delay at the slow corner, so the tester must change a reset between a quarter
+and a half period after the clock edge of its own domain (10 to 20 ns at the
+40 ns shift period). The effect of each reset is given in the following table.
 
 ==================  ========================================================================
 Reset               Effect
@@ -530,8 +533,12 @@ hold at most six sinks and are named ``clk_leaf_config_N`` and
 flops to them without a new buffer. The registers of each group are listed
 by name pattern in the flow's leaf group file. Where the tree builder leaves
 such a leaf with more sinks, the farthest ones move to the nearest leaf of the
-same clock gate that has a free slot, or to a copy of the leaf buffer on the
-same input net, so that every sink keeps its number of levels.
+same clock gate within 100 um that drives only sinks and has a free slot, or
+to a copy of the leaf buffer placed beside it on the same input net, so that
+every sink keeps its number of levels. Sinks that the tree builder leaves on a
+net that also feeds tree buffers move to such a leaf as well, because that
+net spans its whole branch and its slow edge would break the clock slew
+limit.
 
 The constraints are read again once the tree is built, so that the port
 budgets count from its mean arrival.

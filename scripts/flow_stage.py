@@ -14,8 +14,9 @@ import sys
 # Stages
 # ============================================================================
 
-# Each stage: the flow targets that run it, its result, its own input files
-# and the sections of flow/config.mk that it reads. A stage's digest also
+# Each stage: the flow targets that run it (or several lists of targets, for
+# one flow call each), its result, its own input files and the sections of
+# flow/config.mk that it reads. A stage's digest also
 # holds the digest of the stage before it, so a change reruns every later one.
 # Synthesis takes its clock period from the configuration, and the floorplan
 # reads the constraints afresh after scan replacement, so they enter there.
@@ -30,6 +31,9 @@ STAGES = [
      ["flow/lib/clock_prepare.tcl", "flow/lib/clock.tcl", "flow/lib/leaf_groups.tcl"], ["Clock tree"]),
     ("route", ["do-route"], "5_route.odb",
      ["flow/lib/route.tcl"], ["Routing"]),
+    ("eco", [["run", "RUN_SCRIPT=flow/lib/eco_extract.tcl", "RUN_LOG_NAME_STEM=5_4_eco_extract"],
+             ["run", "RUN_SCRIPT=flow/lib/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"]], "5_4_eco.odb",
+     ["flow/lib/eco_extract.tcl", "flow/lib/eco.tcl"], []),
     ("finish", ["do-finish", "do-gds"], "6_final.gds",
      [], ["Finishing"]),
 ]
@@ -97,7 +101,9 @@ def main():
             print(f"flow_stage: running {name}")
             if os.path.exists(stamp):
                 os.remove(stamp)
-            subprocess.run(command + targets, check=True)
+            calls = targets if isinstance(targets[0], list) else [targets]
+            for call in calls:
+                subprocess.run(command + call, check=True)
             if not os.path.exists(os.path.join(args.results, result)):
                 sys.exit(f"flow_stage: {name} left no {result}")
             with open(stamp, "w") as handle:

@@ -1,0 +1,259 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Repair of the last violations on the routed database
+# ----------------------------------------------------------------------------
+
+# One round on the routed database, timed with the extracted parasitics at
+# every corner in CORNERS: load and slew first, then setup, then hold. Cells
+# that the repair leaves alone are locked during legalization, so only new
+# and resized cells move. Nets whose pins changed or moved lose their wires
+# and are routed again; every other wire stays. The result replaces
+# 5_route.odb, which the finishing stage reads.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+if {![file exists $spef]} {
+  error "ECO: missing $spef from the extraction step"
+}
+
+# Margins of the round. Slew and load aim 10% inside the limits; hold keeps
+# the flow's margin.
+set eco_slew_margin  10
+set eco_cap_margin   10
+set eco_setup_margin 0.0
+set eco_hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+# Every corner that sign-off times, where the earlier stages load slow and fast
+set ::env(CORNERS) {slow typ fast}
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The flow leaves scan_en free, so that shift paths get hold repair. Its setup
+# at the func period means nothing, since it changes only in shift, whose
+# 40 ns period sign-off times. With extracted wires its tree misses that
+# period at some 2,600 scan enables, which would only draw the repair there.
+set_false_path -setup -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# Worst slack of one corner, from a report of that corner alone
+proc corner_slack {corner path_delay} {
+  sta::redirect_string_begin
+  report_checks -path_delay $path_delay -scenes [list $corner] -format slack_only
+  set text [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "ECO: no slack found for $path_delay at $corner in:\n$text"
+  }
+  return $worst
+}
+
+proc eco_report {title} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %-6s %-5s setup WNS %8.3f ns  hold WNS %8.3f ns" $title $corner \
+            [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  report_tns
+  set slews {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+    puts [format "ECO %-6s clock pin slew %6.3f ns at %s" $title {*}$entry]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  puts [format "ECO %-6s slew, capacitance and fanout violations: %d" $title \
+          [regexp -all -line {\(VIOLATED\)\s*$} $text]]
+}
+
+eco_report before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+global_route -start_incremental
+
+# State before the edits: each instance's master and origin, each net's pins
+set inst_state [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_state [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_state [$net getName] [net_pins $net]
+  }
+}
+
+# Clock sinks with a slow edge
+# A register left on a net that also feeds tree buffers, or whose clock edge
+# is slow at the worst corner, gets a buffer of its own beside it. Sign-off
+# holds clock pins to 150 ps at the typical corner, and such a net spans a
+# whole branch. A register of a named group keeps a named leaf.
+source flow/lib/leaf_groups.tcl
+set clock_slew_limit 0.2
+set sink_buffers 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set branch 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
+        && [[$load findITerm X] getNet] ne "NULL"} {
+      set branch 1
+    }
+  }
+  set slew [get_property $pin slew_max]
+  if {!$branch && $slew <= $clock_slew_limit} {
+    continue
+  }
+  set group "sink"
+  dict for {name patterns} $leaf_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set group $name
+      }
+    }
+  }
+  incr sink_buffers
+  set box [$inst getBBox]
+  set name "clk_leaf_${group}_eco_$sink_buffers"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  puts [format "ECO clock sink buffer: %s, %.3f ns, %s" [$inst getName] $slew \
+          [expr {$branch ? "on a branch net" : "slow edge"}]]
+}
+puts "ECO: $sink_buffers clock sinks buffered"
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Legalize the new and resized cells around the others, which stay put
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_state $name]} {
+    continue
+  }
+  if {[dict get $inst_state $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or whose cells were added, resized or
+# moved go, so that the router draws them again
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_state $name]
+      || [dict get $inst_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    dict set changed_insts $name 1
+  }
+}
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    incr dirty
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO: [dict size $changed_insts] cells added, resized or moved, $dirty nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1] $route_args]
+
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+
+# ============================================================================
+# Result
+# ============================================================================
+
+# Extraction changes the database in memory, so it comes after the write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_4_eco_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_final.spef
+}
+eco_report after

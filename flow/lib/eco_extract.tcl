@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# eco_extract.tcl
+# Parasitics of the routed database for the ECO stage
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own that writes only the SPEF.
+
+set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+set spef   $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+foreach path [list $routed $rules] {
+  if {![file exists $path]} {
+    error "ECO extraction: missing $path"
+  }
+}
+file delete -force $spef
+
+read_db $routed
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "ECO extraction: no SPEF written"
+}
+puts "ECO extraction: wrote $spef"
