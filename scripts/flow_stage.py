@@ -31,8 +31,8 @@ STAGES = [
      ["flow/lib/clock_prepare.tcl", "flow/lib/clock.tcl", "flow/lib/leaf_groups.tcl"], ["Clock tree"]),
     ("route", ["do-route"], "5_route.odb",
      ["flow/lib/route.tcl"], ["Routing"]),
-    ("eco", [["run", "RUN_SCRIPT=flow/lib/eco_extract.tcl", "RUN_LOG_NAME_STEM=5_4_eco_extract"],
-             ["run", "RUN_SCRIPT=flow/lib/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"]], "5_4_eco.odb",
+    ("eco", [["run", f"RUN_SCRIPT=flow/lib/{script}.tcl", f"RUN_LOG_NAME_STEM=5_4_{script}_{round}", f"ECO_ROUND={round}"]
+             for round in (1, 2) for script in ("eco_extract", "eco")], "5_4_eco.odb",
      ["flow/lib/eco_extract.tcl", "flow/lib/eco.tcl"], []),
     ("finish", ["do-finish", "do-gds"], "6_final.gds",
      [], ["Finishing"]),

@@ -3,7 +3,8 @@
 # Repair of the last violations on the routed database
 # ----------------------------------------------------------------------------
 
-# One round on the routed database, timed with the extracted parasitics at
+# Two rounds on the routed database, the second timed with the wires that
+# the first one drew. Each round is timed with the extracted parasitics at
 # every corner in CORNERS: load and slew first, then setup, then hold. Cells
 # that the repair leaves alone are locked during legalization, so only new
 # and resized cells move. Nets whose pins changed or moved lose their wires
@@ -12,7 +13,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set round      $::env(ECO_ROUND)
+set last_round 2
+set input      [expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco_[expr {$round - 1}].odb"}]
+set spef       $::env(RESULTS_DIR)/5_4_eco_${round}_routed.spef
 if {![file exists $spef]} {
   error "ECO: missing $spef from the extraction step"
 }
@@ -26,7 +30,7 @@ set eco_hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 # Every corner that sign-off times, where the earlier stages load slow and fast
 set ::env(CORNERS) {slow typ fast}
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $input 5_route.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -106,6 +110,41 @@ foreach net [$block getNets] {
     dict set net_state [$net getName] [net_pins $net]
   }
 }
+
+# Tie cells of SRAM pins
+# Placement leaves many of them hundreds of um from the SRAM pin they hold,
+# and the tie cell's weak drive then breaks the SRAM's slew limit. Each moves
+# just outside the SRAM's halo, beside its pin.
+set tie_moves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set macro_pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] != 1} {
+    continue
+  }
+  set pin [lindex $macro_pins 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [[$pin getInst] getBBox]
+  set gap [ord::microns_to_dbu 12]
+  set target_y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $gap : [$box yMax] + $gap}]
+  lassign [$inst getOrigin] x y
+  if {abs($x - $pin_x) + abs($y - $target_y) > [ord::microns_to_dbu 30]} {
+    $inst setLocation $pin_x $target_y
+    incr tie_moves
+  }
+}
+puts "ECO: $tie_moves SRAM tie cells moved beside their pins"
 
 # Clock sinks with a slow edge
 # A register left on a net that also feeds tree buffers, or whose clock edge
@@ -208,7 +247,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $changed_insts] cells added, resized or moved, $dirty nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
 # ============================================================================
 # Routing
@@ -222,7 +261,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1] $route_args]
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1] $route_args]
 
 detailed_route {*}$route_args
 
@@ -233,7 +272,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
@@ -242,8 +281,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+if {$round < $last_round} {
+  exit
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco_$round.odb $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_$round.odb $::env(RESULTS_DIR)/5_route.odb
 
 # ============================================================================
 # Result

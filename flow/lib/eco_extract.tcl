@@ -6,8 +6,10 @@
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own that writes only the SPEF.
 
-set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
-set spef   $::env(RESULTS_DIR)/5_4_eco_routed.spef
+# Round 1 starts from the routed database, round 2 from the result of round 1
+set round  $::env(ECO_ROUND)
+set routed $::env(RESULTS_DIR)/[expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco_[expr {$round - 1}].odb"}]
+set spef   $::env(RESULTS_DIR)/5_4_eco_${round}_routed.spef
 set rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 foreach path [list $routed $rules] {
