@@ -70,7 +70,7 @@ proc eco_report {title} {
   }
   report_tns
   set slews {}
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
     lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
   }
   foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
@@ -189,6 +189,24 @@ foreach pin [get_pins -hierarchical */CLK] {
           [expr {$branch ? "on a branch net" : "slow edge"}]]
 }
 puts "ECO: $sink_buffers clock sinks buffered"
+
+# SRAM clock pins hang on nets high in the tree, and a long one breaks the
+# SRAM's own slew limit of 0.595 ns at the slow corner. Such a pin gets a
+# large buffer beside it, which delays that SRAM's clock by one stage.
+set sram_clock_slew_limit 0.5
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $sram_clock_slew_limit} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+  incr sink_buffers
+  set name "clk_sram_eco_$sink_buffers"
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  puts [format "ECO SRAM clock buffer: %s, %.3f ns" [$inst getName] $slew]
+}
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
