@@ -496,11 +496,9 @@ clears the other side of the pixel FIFO through a synchronizer in that
 domain, so the FIFO is always emptied as a whole. Outside ``shift`` both
 reset ports are asynchronous inputs with no port budget, and their paths to
 the reset synchronizers are bounded by 8.0 ns. In ``shift`` test_mode passes
-them to every register, and they are timed as clocked ports. Each reaches the
-registers of both clocks there, whose trees differ by about 3 ns in insertion
-delay at the slow corner, so the tester must change a reset between a quarter
-and a half period after the clock edge of its own domain (10 to 20 ns at the
-40 ns shift period). The effect of each reset is given in the following table.
+them to every register, and they are timed as clocked ports with budgets of
+0 to half the period. The effect of each reset is given in the following
+table.
 
 ==================  ========================================================================
 Reset               Effect
@@ -608,3 +606,12 @@ without a split, through the five low bits of B9. The splitter's accept
 condition is one OR of registered terms, so the change adds one term. The
 clock tree leaves of the configuration registers and the segment controller
 keep at most six sinks so that the change's flops can join them.
+
+12 Design status
+================
+
+The RTL is frozen at commit 707c6d7, whose logic is that of commit bb6fd19
+(707c6d7 changed only the form of one assertion). From the freeze on, a
+change to the RTL must name in its commit the report, review finding or
+failing test that calls for it. Constraints, flow and documents are not
+frozen.
