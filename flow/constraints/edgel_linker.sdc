@@ -141,21 +141,14 @@ set_false_path -hold                             -from [get_clocks rx_clk] -to $
 # instead of a port budget, because a budget from the east edge plus the
 # tree's latency would leave no time to reach the west synchronizer. In shift
 # test_mode passes the raw resets to every register, so they are clocked
-# ports there. Each raw reset reaches the registers of both clocks in shift
-# (the input side's reset is rx_rst_n AND core_rst_n), and the two trees'
-# insertion delays differ by up to 3 ns at the slow corner. The tester
-# therefore moves a raw reset only between a quarter and a half period after
-# the clock edge at the registers of its own clock, away from both domains'
-# edges.
+# ports there.
 set raw_resets  [get_ports {rx_rst_n core_rst_n}]
 set reset_pins  [get_pins {u_rx_reset.*/RESET_B u_core_reset.*/RESET_B u_input_reset.*/RESET_B}]
 if {$mode eq "shift"} {
-  set rx_quarter   [expr {0.25 * $rx_period}]
-  set core_quarter [expr {0.25 * $core_period}]
-  set_input_delay {*}$rx_outside   -min $rx_quarter   [get_ports rx_rst_n]
-  set_input_delay {*}$rx_outside   -max $rx_half      [get_ports rx_rst_n]
-  set_input_delay {*}$core_outside -min $core_quarter [get_ports core_rst_n]
-  set_input_delay {*}$core_outside -max $core_half    [get_ports core_rst_n]
+  set_input_delay {*}$rx_outside   -min 0.0        [get_ports rx_rst_n]
+  set_input_delay {*}$rx_outside   -max $rx_half   [get_ports rx_rst_n]
+  set_input_delay {*}$core_outside -min 0.0        [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -max $core_half [get_ports core_rst_n]
 } else {
   set_max_delay $crossing_ns -ignore_clock_latency -from $raw_resets -to $reset_pins
   set_false_path -hold                             -from $raw_resets -to $reset_pins
