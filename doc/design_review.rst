@@ -58,8 +58,8 @@ column is a testbench run compared with the reference model.
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
 | R5      | A flop drives A_DIN of a 512x64      | high     | The SRAM clock pins are balanced about | SRAM hold and read paths at slow |
 |         | macro at the slow corner. Its hold   |          | 0.5 ns early, which helps the reads    | and fast after the tree of r06;  |
-|         | of 0.99 ns against 0.37 ns of        |          | and removes most of the hold. The      | one miss after routing (pending) |
-|         | clock-to-output leaves -0.67 ns, and |          | setup of A_WEN and A_MEN is charged to |                                  |
+|         | of 0.99 ns against 0.37 ns of        |          | and removes most of the hold. The      | no func hold miss at any corner  |
+|         | clock-to-output leaves -0.67 ns, and |          | setup of A_WEN and A_MEN is charged to | in r09's sign-off, after the ECO |
 |         | a late SRAM clock, as first planned, |          | the input paths.                       |                                  |
 |         | makes it -1.07 ns.                   |          |                                        |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
