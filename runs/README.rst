@@ -24,15 +24,14 @@ r05    dc90946   detailed placement  66,669          -2.41       -88.3     -    
 r06    dc90946   sign-off run        66,669          -1.35       -63.5     -0.110    0           0      1,322,990   r06_first_full_pass.rst
 r07    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      1,163,328   r07_placement_registered_selects.rst
 r08    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      -           r08_placement_main_flow.rst
-r09    707c6d7   sign-off run        68,521          -1.04       -9.19     -1.676    0           0*     1,260,221   r09_frozen_rtl_full_pass.rst
+r09    707c6d7   sign-off run        68,521          -1.04       -9.19     -1.676    0           0      1,260,221   r09_frozen_rtl_full_pass.rst
 r10    dc90946   ECO trial           66,669          -0.76       -         +0.050    -           -      -           r10_eco_trial.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r09's timing
 is the sign-off command's; its hold figure is removal in shift at slow, with
 the locked reset budgets, and func hold passed at every corner. r10's
-figures are the ECO stage's own, on a copy of r06's routed database. A DRC
-count with a star leaves out a deck that had not finished. r06's timing
+figures are the ECO stage's own, on a copy of r06's routed database. r06's timing
 is the sign-off command's, with extracted parasitics and propagated clocks;
 its hold figure is func at the fast corner, and shift missed hold by up to
 2.15 ns on the raw reset paths. Its overflow is at global routing, and its

@@ -103,20 +103,25 @@ electrical                                  open: 17 pins over slew, 14 over loa
 slack                                       fail: setup at func slow, and four stale rows
 clocks                                      fail: its pending row for slew is stale
 sdc                                         fail: the narrowed shift reset budgets
-drc                                         0 markers in 8 of 9 decks, 1 running
+drc, goals                                  pass, 0 markers in every deck
+record                                      error: runs/signoff.csv has no row yet
 ==========================================  =================================================
 
-The front end, back end and wells decks and five of the six extra rule
-decks found no marker. The sixth extra deck (extra0) was still running after
-134 minutes on one core when this record was written, so the drc verdict
-and the end of ``make signoff`` are not recorded here.
+The DRC decks took 167 minutes, most of it in one extra rule deck on one
+core, and ``make signoff`` ended with SIGNOFF FAIL (25 checks passed).
 
 The bench gave bench_min_strip_margin_cycles = 6,353 on the workload, and
 the power check 97.7 mW at the typical corner. Static drop was 0.20% on VDD
 and 0.32% on VSS.
 
-The own checks passed on r09's final database, each run on its own before
-``make signoff`` reached them: the floorplan and scan check, the clock tree
-check (1,875 clock nets within a fanout of 8, 264 named leaves of 1 to 6
-sinks, every named register on one), the scan shift simulation of all eight
-chains (181 and 1,033 to 1,036 flops) and the four-state reset check.
+The own checks passed on r09's final database, each run on its own with
+absolute work folders while the DRC decks ran: the floorplan and scan check,
+the clock tree check (1,875 clock nets within a fanout of 8, 264 named
+leaves of 1 to 6 sinks, every named register on one), the scan shift
+simulation of all eight chains (181 and 1,033 to 1,036 flops) and the
+four-state reset check. At the end of ``make signoff`` the floorplan, clock
+tree and reset checks passed again, but the scan shift simulation failed to
+start: the Makefile gives it a relative work folder, and vvp, which runs
+inside that folder, could not find its compiled simulation. The script now
+resolves the folder first, as the reset check already did; that fix has not
+been run through ``make signoff``.

@@ -307,6 +307,8 @@ def main():
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_shift"))
     options = parser.parse_args()
+    # vvp runs inside the work folder, so every path given to it is absolute
+    options.work = os.path.abspath(options.work)
 
     os.makedirs(options.work, exist_ok=True)
     pdk = os.environ.get("PDK_ROOT")
