@@ -3,44 +3,64 @@
 # Repair of the last violations on the routed database
 # ----------------------------------------------------------------------------
 
-# Two rounds on the routed database, the second timed with the wires that
-# the first one drew. Each round is timed with the extracted parasitics at
-# every corner in CORNERS: load and slew first, then setup, then hold. Cells
-# that the repair leaves alone are locked during legalization, so only new
-# and resized cells move. Nets whose pins changed or moved lose their wires
-# and are routed again; every other wire stays. The result replaces
-# 5_route.odb, which the finishing stage reads.
+# Three rounds on the routed database, each timed with the extracted
+# parasitics at every corner that sign-off times, the slow one with max RC
+# and the fast one with min RC. The first round times the shift mode and
+# repairs only hold and removal, which the earlier stages never see in shift:
+# they time the flow mode, where test_mode is 0 and the raw resets reach no
+# register through the test bypass. The second and third rounds time the
+# flow mode: load and slew first, then setup, then hold, the third with the
+# wires that the second drew. Cells that the repair leaves alone are locked
+# during legalization, so only new and resized cells move. Nets whose pins
+# changed or moved lose their wires and are routed again; every other wire
+# stays. The result replaces 5_route.odb, which the finishing stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set round      $::env(ECO_ROUND)
-set last_round 2
+set last_round 3
+set eco_mode   [expr {$round == 1 ? "shift" : "flow"}]
 set input      [expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco_[expr {$round - 1}].odb"}]
 set spef       $::env(RESULTS_DIR)/5_4_eco_${round}_routed.spef
 if {![file exists $spef]} {
   error "ECO: missing $spef from the extraction step"
 }
 
-# Margins of the round. Slew and load aim 10% inside the limits; hold keeps
-# the flow's margin.
+# Margins of the round. Slew and load aim 10% inside the limits; setup keeps
+# 50 ps for the difference between this timing and sign-off's; hold keeps the
+# flow's margin.
 set eco_slew_margin  10
 set eco_cap_margin   10
-set eco_setup_margin 0.0
+set eco_setup_margin 0.05
 set eco_hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 # Every corner that sign-off times, where the earlier stages load slow and fast
 set ::env(CORNERS) {slow typ fast}
-load_design $input 5_route.sdc
+if {$eco_mode eq "shift"} {
+  # The shift mode's constraints, read as sign-off reads them after the tree
+  set ::env(SIGNOFF_MODE) shift
+  set ::clock_tree_built 1
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$input
+  read_sdc $::env(DESIGN_SDC)
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  load_design $input 5_route.sdc
+}
 set_propagated_clock [all_clocks]
+source flow/lib/corner_spef.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner [corner_spef_name $spef $corner]
 }
 
 # The flow leaves scan_en free, so that shift paths get hold repair. Its setup
 # at the func period means nothing, since it changes only in shift, whose
 # 40 ns period sign-off times. With extracted wires its tree misses that
 # period at some 2,600 scan enables, which would only draw the repair there.
-set_false_path -setup -from [get_ports scan_en]
+if {$eco_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 set block [ord::get_db_block]
 
@@ -111,106 +131,114 @@ foreach net [$block getNets] {
   }
 }
 
-# Tie cells of SRAM pins
-# Placement leaves many of them hundreds of um from the SRAM pin they hold,
-# and the tie cell's weak drive then breaks the SRAM's slew limit. Each moves
-# just outside the SRAM's halo, beside its pin.
-set tie_moves 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
-    continue
-  }
-  set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set macro_pins {}
-  foreach iterm [$net getITerms] {
-    if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend macro_pins $iterm
+# Shift: hold and removal alone, the ones that end at scan inputs and at the
+# reset pins that the raw resets reach through the test bypass. The repair
+# keeps the shift mode's setup; the flow-mode rounds after it time every path
+# that its cells sit on.
+if {$eco_mode eq "shift"} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+} else {
+  # Tie cells of SRAM pins
+  # Placement leaves many of them hundreds of um from the SRAM pin they hold,
+  # and the tie cell's weak drive then breaks the SRAM's slew limit. Each moves
+  # just outside the SRAM's halo, beside its pin.
+  set tie_moves 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
     }
-  }
-  if {[llength $macro_pins] != 1} {
-    continue
-  }
-  set pin [lindex $macro_pins 0]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set box [[$pin getInst] getBBox]
-  set gap [ord::microns_to_dbu 12]
-  set target_y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $gap : [$box yMax] + $gap}]
-  lassign [$inst getOrigin] x y
-  if {abs($x - $pin_x) + abs($y - $target_y) > [ord::microns_to_dbu 30]} {
-    $inst setLocation $pin_x $target_y
-    incr tie_moves
-  }
-}
-puts "ECO: $tie_moves SRAM tie cells moved beside their pins"
-
-# Clock sinks with a slow edge
-# A register left on a net that also feeds tree buffers, or whose clock edge
-# is slow at the worst corner, gets a buffer of its own beside it. Sign-off
-# holds clock pins to 150 ps at the typical corner, and such a net spans a
-# whole branch. A register of a named group keeps a named leaf.
-source flow/lib/leaf_groups.tcl
-set clock_slew_limit 0.2
-set sink_buffers 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set branch 0
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
-        && [[$load findITerm X] getNet] ne "NULL"} {
-      set branch 1
+    set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+    if {$net eq "NULL"} {
+      continue
     }
-  }
-  set slew [get_property $pin slew_max]
-  if {!$branch && $slew <= $clock_slew_limit} {
-    continue
-  }
-  set group "sink"
-  dict for {name patterns} $leaf_groups {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set group $name
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+      if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend macro_pins $iterm
       }
     }
+    if {[llength $macro_pins] != 1} {
+      continue
+    }
+    set pin [lindex $macro_pins 0]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [[$pin getInst] getBBox]
+    set gap [ord::microns_to_dbu 12]
+    set target_y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $gap : [$box yMax] + $gap}]
+    lassign [$inst getOrigin] x y
+    if {abs($x - $pin_x) + abs($y - $target_y) > [ord::microns_to_dbu 30]} {
+      $inst setLocation $pin_x $target_y
+      incr tie_moves
+    }
   }
-  incr sink_buffers
-  set box [$inst getBBox]
-  set name "clk_leaf_${group}_eco_$sink_buffers"
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  puts [format "ECO clock sink buffer: %s, %.3f ns, %s" [$inst getName] $slew \
-          [expr {$branch ? "on a branch net" : "slow edge"}]]
-}
-puts "ECO: $sink_buffers clock sinks buffered"
+  puts "ECO: $tie_moves SRAM tie cells moved beside their pins"
 
-# SRAM clock pins hang on nets high in the tree, and a long one breaks the
-# SRAM's own slew limit of 0.595 ns at the slow corner. Such a pin gets a
-# large buffer beside it, which delays that SRAM's clock by one stage.
-set sram_clock_slew_limit 0.5
-foreach pin [get_pins -hierarchical */A_CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= $sram_clock_slew_limit} {
-    continue
+  # Clock sinks with a slow edge
+  # A register left on a net that also feeds tree buffers, or whose clock edge
+  # is slow at the worst corner, gets a buffer of its own beside it. Sign-off
+  # holds clock pins to 150 ps at the typical corner, and such a net spans a
+  # whole branch. A register of a named group keeps a named leaf.
+  source flow/lib/leaf_groups.tcl
+  set clock_slew_limit 0.2
+  set sink_buffers 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set branch 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
+          && [[$load findITerm X] getNet] ne "NULL"} {
+        set branch 1
+      }
+    }
+    set slew [get_property $pin slew_max]
+    if {!$branch && $slew <= $clock_slew_limit} {
+      continue
+    }
+    set group "sink"
+    dict for {name patterns} $leaf_groups {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set group $name
+        }
+      }
+    }
+    incr sink_buffers
+    set box [$inst getBBox]
+    set name "clk_leaf_${group}_eco_$sink_buffers"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    puts [format "ECO clock sink buffer: %s, %.3f ns, %s" [$inst getName] $slew \
+            [expr {$branch ? "on a branch net" : "slow edge"}]]
   }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-  incr sink_buffers
-  set name "clk_sram_eco_$sink_buffers"
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-  puts [format "ECO SRAM clock buffer: %s, %.3f ns" [$inst getName] $slew]
-}
+  puts "ECO: $sink_buffers clock sinks buffered"
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  # SRAM clock pins hang on nets high in the tree, and a long one breaks the
+  # SRAM's own slew limit of 0.595 ns at the slow corner. Such a pin gets a
+  # large buffer beside it, which delays that SRAM's clock by one stage.
+  set sram_clock_slew_limit 0.5
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sram_clock_slew_limit} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+    incr sink_buffers
+    set name "clk_sram_eco_$sink_buffers"
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+    puts [format "ECO SRAM clock buffer: %s, %.3f ns" [$inst getName] $slew]
+  }
+
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 
 # Legalize the new and resized cells around the others, which stay put
 set locked {}
@@ -315,6 +343,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_4_eco_final.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_final.spef
+  set corner_spef [corner_spef_name $::env(RESULTS_DIR)/5_4_eco_final.spef $corner]
+  write_corner_spef $::env(RESULTS_DIR)/5_4_eco_final.spef $corner_spef [dict get $corner_cap_scale $corner]
+  read_spef -corner $corner $corner_spef
 }
 eco_report after

@@ -28,3 +28,11 @@ if {![file exists $spef] || [file size $spef] == 0} {
   error "ECO extraction: no SPEF written"
 }
 puts "ECO extraction: wrote $spef"
+
+# One copy for each corner. Sign-off times the slow corner with max RC and
+# the fast corner with min RC, which scale the nominal capacitance by 1.12
+# and 0.88; only the SPEF's capacitance unit changes.
+source flow/lib/corner_spef.tcl
+foreach corner {slow typ fast} {
+  write_corner_spef $spef [corner_spef_name $spef $corner] [dict get $corner_cap_scale $corner]
+}
