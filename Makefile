@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
 .PHONY: all cases bench assert-bench function synth floorplan place cts route eco finish check-floorplan \
-        check-clock-tree scan-shift views reset-xcheck early signoff ci clean
+        check-clock-tree scan-shift views reset-xcheck early signoff ci ci-steps clean
 
 all: finish
 
@@ -30,8 +30,9 @@ all: finish
 NUM_CORES ?= 8
 STAGE = python3 scripts/flow_stage.py --results $(RESULTS) --stamps $(WORK_HOME)/stamps --threads $(NUM_CORES)
 
+# The flow's own make runs its steps in order, so it gets no job slots of ours
 synth floorplan place cts route eco finish:
-	$(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
+	MAKEFLAGS= MFLAGS= $(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS)
@@ -97,7 +98,12 @@ signoff: finish
 # Continuous integration
 # ============================================================================
 
-ci: function assert-bench reset-xcheck place early check-floorplan
+# The function checks and the reset check run beside the flow: synthesis
+# maps on one core for about 16 minutes, while the mutants take four.
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-steps
+
+ci-steps: function assert-bench reset-xcheck place early check-floorplan
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
