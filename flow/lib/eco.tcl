@@ -34,6 +34,11 @@ set eco_cap_margin   10
 set eco_setup_margin 0.05
 set eco_hold_margin  $::env(HOLD_SLACK_MARGIN)
 
+# The shift round's hold margin. r11's shift round aimed at 50 ps, and the
+# two rounds after it and their routing left removal at the fast corner
+# 0.6 ps short of zero.
+set eco_shift_hold_margin 0.1
+
 # Every corner that sign-off times, where the earlier stages load slow and fast
 set ::env(CORNERS) {slow typ fast}
 if {$eco_mode eq "shift"} {
@@ -136,8 +141,14 @@ foreach net [$block getNets] {
 # keeps the shift mode's setup; the flow-mode rounds after it time every path
 # that its cells sit on.
 if {$eco_mode eq "shift"} {
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_timing -hold -hold_margin $eco_shift_hold_margin -verbose
 } else {
+  # Nets with an extracted slew or load miss, taken before any edit, while
+  # the timer holds the extracted parasitics of every net
+  source flow/lib/long_nets.tcl
+  set long_drivers [long_net_drivers]
+  puts "ECO: [llength $long_drivers] nets with an extracted slew or load miss"
+
   # Tie cells of SRAM pins
   # Placement leaves many of them hundreds of um from the SRAM pin they hold,
   # and the tie cell's weak drive then breaks the SRAM's slew limit. Each moves
@@ -234,6 +245,16 @@ if {$eco_mode eq "shift"} {
       -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
     puts [format "ECO SRAM clock buffer: %s, %.3f ns" [$inst getName] $slew]
   }
+
+  # Those nets get buffers by their geometry, which repair_design's own
+  # estimate of their wire does not ask for
+  set long_buffers 0
+  set long_index 0
+  foreach driver $long_drivers {
+    incr long_index
+    incr long_buffers [buffer_long_net $driver "${round}_$long_index"]
+  }
+  puts "ECO: $long_buffers buffers on nets with an extracted slew or load miss"
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
