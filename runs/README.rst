@@ -26,9 +26,13 @@ r07    bb6fd19   detailed placement  68,521          -0.01       -0.01     -    
 r08    bb6fd19   detailed placement  68,521          -0.01       -0.01     -         -           -      -           r08_placement_main_flow.rst
 r09    707c6d7   sign-off run        68,521          -1.04       -9.19     -1.676    0           0      1,260,221   r09_frozen_rtl_full_pass.rst
 r10    dc90946   ECO trial           66,669          -0.76       -         +0.050    -           -      -           r10_eco_trial.rst
+r11    707c6d7   sign-off run        68,521          -0.275      -0.303    -0.0006   0           0      1,260,545   r11_eco_rc_corners_shift.rst
+r12    707c6d7   routing (rebuild)   68,521          -           -         -         0           -      -           r12_rebuild_through_route.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r09's timing
+A star marks a run on working files just before that commit. r11's timing
+is the sign-off command's, at slow with max RC; its hold figure is removal in
+shift at fast. r09's timing
 is the sign-off command's; its hold figure is removal in shift at slow, with
 the locked reset budgets, and func hold passed at every corner. r10's
 figures are the ECO stage's own, on a copy of r06's routed database. r06's timing
