@@ -85,9 +85,11 @@ early: place
 
 # The whole sign-off of the level, from a clean build folder to GDS, with the
 # project's own checks of what the command does not measure
-signoff: finish
+SIGNOFF_RECORD ?=
+
+signoff: finish cases
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) || status=1; \
 	python3 scripts/check_clock_tree.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \

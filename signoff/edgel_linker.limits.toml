@@ -79,3 +79,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_min_strip_margin_cycles"
 min = 1
+
+# Outline at RTL freeze: 53% starting utilization of the placeable core,
+# die 2,628.48 x 1,326.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 3487500
