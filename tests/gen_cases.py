@@ -376,7 +376,7 @@ def case_config():
     stim = Stim()
 
     # first packet after reset takes effect
-    opening(stim, 24, 256, low=20, high=50, split=12, merge=20, reserved=0x15)
+    opening(stim, 24, 256, low=20, high=50, split=12, merge=20)
     stim.frame(scene(256, 24, 1))
     stim.idle(12)
 
@@ -402,7 +402,7 @@ def case_config():
     stim.idle(20)
 
     # marker in mid-frame ends the frame, the packet still counts
-    stim.packet(settings_body(16, 260, low=12, high=40, split=6, merge=8, reserved=0xE0))
+    stim.packet(settings_body(16, 260, low=12, high=40, split=6, merge=8))
     stim.idle(6)
     words = frame_words(scene(260, 16, 3))
     cut = 13 * 260 + 100
@@ -413,7 +413,7 @@ def case_config():
 
     # back-to-back frames around a settings change
     stim.frame(scene(256, 24, 4, discs=4, bands=3))
-    stim.packet(settings_body(24, 256, low=30, high=60, split=3, merge=4, reserved=0x07))
+    stim.packet(settings_body(24, 256, low=30, high=60, split=3, merge=4))
     stim.frame(scene(256, 24, 4, discs=4, bands=3))
     stim.idle(10)
 
