@@ -216,12 +216,20 @@ both               beats discarded                              as core_rst_n al
 =================  ===========================================  ==================================================================
 
 Either reset, alone or with the other, must be held for at least 40 ns (four
-rx_clk periods) from any state. After the release of either reset the first
-two rx_clk cycles always discard their beat, a beat in the third cycle may be
-discarded, and every beat from the fourth cycle on is parsed. Parsing begins
-in the wait for a start of frame, so a start of frame or a marker is the first
-beat that counts. In the first core_clk cycle after core_rst_n is released,
-vertex_tvalid and the flags are still 0.
+rx_clk periods) from any state. The release is the rising edge of the reset
+port, or of the later port when both resets are asserted, because either reset
+holds the rx side of the FIFO. Edge 0 is the first rising edge of rx_clk that
+follows the release by at least the recovery time of the synchronizer flops.
+The beats sampled at edges 0 and 1 are discarded, and every beat from edge 2
+on is parsed. This holds for rx_rst_n alone, core_rst_n alone and both.
+
+A release inside the recovery and removal window of an rx_clk edge can make
+either that edge or the next one edge 0. A source that cannot place its
+release must therefore send the first beat that counts no earlier than the
+fourth rx_clk edge at or after the release. Parsing begins in the wait for a
+start of frame, so a start of frame or a marker is the first beat that counts.
+In the first core_clk cycle after core_rst_n is released, vertex_tvalid and
+the flags are still 0.
 
 7 Shared resources
 ==================

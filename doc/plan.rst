@@ -510,9 +510,10 @@ both                as core_rst_n
 
 The minimum reset length is 40 ns, four rx_clk periods, for either reset. It
 covers the asynchronous assertion in both domains and the two-cycle release.
-No port accepts a transfer while the logic behind it is in reset. A beat in
-the first two rx_clk cycles after a release is discarded, one in the third may
-be, and the input then waits for a start of frame.
+No port accepts a transfer while the logic behind it is in reset. After the
+release the input discards the beats sampled at rx_clk edges 0 and 1 and
+parses every beat from edge 2 on, beginning in the wait for a start of frame.
+Edge 0 is defined in the Edgel linker interface, section 6.
 
 7.3 Clock tree
 --------------

@@ -16,8 +16,10 @@ DEFAULT_SETTINGS = {
     "split_tol": 16, "merge_tol": 16, "reserved": 0,
 }
 
-# Beats this close after a reset release are in the synchronizers' window
-RESET_WINDOW = 10
+# The bench drives each word just after an rx_clk edge, so the first word
+# after a reset is sampled at edge 0 of the release, and it and the next
+# word are discarded
+RESET_WINDOW = 2
 
 # Early ends closer than this to a strip's split end leave the forced cycle open
 TIMING_GUARD = 80
@@ -296,11 +298,8 @@ class StreamModel:
             if not tvalid:
                 continue
 
-            # beats around the synchronizers' release are dropped
+            # beats sampled at edges 0 and 1 after the release
             if release is not None and index - release < RESET_WINDOW:
-                if index != release and tuser:
-                    self.warnings.append(
-                        "SOF or marker at beat %d inside the reset window" % index)
                 continue
             self.beat(index, tuser, tlast, data)
         self.link_strips()
