@@ -126,15 +126,19 @@ B5      low threshold                                     any                   
 B6      strong threshold                                  any                                  48
 B7      split tolerance in 1/16 pixel                     any                                  16
 B8      merge tolerance in 1/16 pixel                     any                                  16
-B9      reserved, bits 4:0 for a minimum segment length   any                                  0
+B9      minimum segment length in bits 4:0                0 (section 8)                        0
 ======  ================================================  ===================================  ============
 
 A packet is accepted when its tenth body byte carries pixel_tlast, no earlier
 body byte does, B0 is 10, and H and W are valid. An accepted packet replaces
 the staged settings as a whole. Any other packet sets status_config_error and
 leaves the staged settings as they were. When several packets come before a
-start of frame, the last accepted one counts. B9 is stored with the settings
-and has no effect.
+start of frame, the last accepted one counts.
+
+B9 must be sent as 0. The base revision ignores it, and the minimum-length
+revision reads bits 4:0 as the minimum segment length (section 8). A stream
+that sends B9 = 0 therefore gives the same vertices and flags on both
+revisions. Neither revision checks B9, and bits 7:5 must be 0 on both.
 
 The staged settings become the frame's settings at each start of frame and
 hold for that whole frame, including its strips that are still split and sent
@@ -191,7 +195,7 @@ given in the following table.
 Flag                    Set by
 ======================  ================================================================================================
 status_overflow         an edgel beyond the 1,024th of a strip (the edgel is dropped), a run needing a new chain in a strip that already holds 255 (the run joins no chain), no free strip buffer or no free hand-over place (section 7.1), a write into a full vertex FIFO (the vertex is dropped)
-status_split_limited    a segment accepted beyond the split tolerance because the stack was full or the deadline was active, and every segment accepted without a scan
+status_split_limited    a segment accepted beyond the split tolerance because the stack was full or the deadline was active, and every segment accepted without a scan, but never a segment shorter than the minimum length (section 8)
 status_config_error     every refused packet (section 3.3)
 status_frame_error      every early end of frame (section 3.3)
 ======================  ================================================================================================
@@ -307,3 +311,27 @@ Every strip keeps its own copy of its frame's settings from its first row
 until its last vertex has left. A packet accepted or a frame started while a
 strip is still chained, split, merged or sent has no effect on that strip, so
 the order of the two is free.
+
+8 Minimum-length revision
+=========================
+
+The minimum-length revision accepts a segment shorter than a configured
+minimum length without splitting it. Its ports, packet, timing and flags are
+those of the base revision, and only B9 and the splitter's accept condition
+differ, as the following table shows.
+
+=====================  =================================  ==================================================
+Item                   Base revision                      Minimum-length revision
+=====================  =================================  ==================================================
+B9 bits 4:0            must be 0, ignored                 minimum segment length, 0 to 31 edgels
+B9 bits 7:5            must be 0, ignored                 must be 0, ignored
+Short segment          split test as for any segment      accepted without a split
+status_split_limited   section 5.3                        never set by a segment shorter than the minimum
+=====================  =================================  ==================================================
+
+The length, the accept condition and the flag rule are defined in the
+datasheet, section 11. The minimum length is 0 after core reset, and 0 gives
+exactly the behaviour of the base revision. Like the tolerances, it is
+staged with the packet, taken by the frame at its start of frame and copied
+into the settings of each strip (section 7.5), so a packet between two frames
+never changes a strip of the earlier one.

@@ -113,21 +113,26 @@ B5     low threshold          0 to 255
 B6     strong threshold       0 to 255
 B7     split tolerance        0 to 255, in 1/16 pixel
 B8     merge tolerance        0 to 255, in 1/16 pixel
-B9     reserved               bits 4:0 are kept for the minimum segment length
+B9     minimum length         0, or 0 to 31 in bits 4:0 in the minimum-length revision (section 11)
 =====  =====================  ========================================
 
 A packet is staged only when its tenth body byte carries pixel_tlast, no
 earlier byte does, B0 is 10 and H and W are valid. Otherwise
 status_config_error is set and the staged settings are kept. A start of frame
 or another marker inside a packet ends it as an error. The start of frame then
-begins a frame, and the marker begins a new packet. B9 is stored with the
-settings and has no effect in this revision.
+begins a frame, and the marker begins a new packet.
+
+B9 must be written as 0 in the base revision, which ignores it. The
+minimum-length revision of section 11 reads bits 4:0, so a stream with B9 = 0
+gives the same vertices and flags on both revisions. Bits 7:5 must be 0 in
+both, and neither revision checks B9.
 
 Staged settings become the frame's settings at each start of frame and travel
 with its data. The filter and localizer switch at the frame's first row as it
 reaches each of them, and the chainer copies the tolerances, the row length
-and the reserved byte into the register set of every strip buffer that it
-opens, so every strip is split and merged under the settings of its own frame.
+and, in the minimum-length revision, the minimum length into the register set
+of every strip buffer that it opens, so every strip is split and merged under
+the settings of its own frame.
 After a core reset the settings are H = 1,024, W = 2,048, low threshold 16,
 strong threshold 48, both tolerances 16 (one pixel) and B9 = 0.
 
@@ -296,8 +301,10 @@ and the first edgel that reaches it.
                otherwise F = G and G = pop
 
 Accepting a segment that still exceeds the tolerance because the stack is
-full sets status_split_limited, and so does every segment accepted when the
-deadline is active. Moments over the
+full or the deadline is active sets status_split_limited, and so does every
+segment accepted without a scan (section 4.5). The minimum-length revision
+adds one condition to the split test and keeps short segments out of the flag
+(section 11.2). Moments over the
 scanned edgels use u = (X - X_head) >>> 2 and v = (Y - Y_head) >>> 2 and hold
 n, the sums of u and v, and the sums of u^2, v^2 and u v.
 
@@ -381,7 +388,7 @@ given in the following table.
 Flag                    Set by
 ======================  ==================================================================
 status_overflow         an edgel beyond 1,024 or a chain beyond 255 in a strip, no free strip buffer, a full vertex FIFO
-status_split_limited    a segment accepted beyond tolerance with a full stack, or any segment accepted at the deadline
+status_split_limited    a segment accepted beyond tolerance with a full stack or at the deadline, any segment accepted without a scan, never a segment shorter than the minimum length (section 11.2)
 status_config_error     a packet of wrong length, with B0 not 10, with an invalid H or W, or ended by a start of frame or marker
 status_frame_error      every early end of frame of section 3.3
 ======================  ==================================================================
@@ -599,14 +606,99 @@ No chain ends on a synchronizer's first stage. Clock gates are
 ``sg13g2_slgcp_1`` with scan_en on the test enable. In ``func`` test_mode and
 scan_en are 0 by case analysis, and in ``shift`` both are 1.
 
-11 Late change
-==============
+11 Minimum-length revision
+==========================
 
-A later change accepts segments shorter than a configured minimum length
-without a split, through the five low bits of B9. The splitter's accept
-condition is one OR of registered terms, so the change adds one term. The
-clock tree leaves of the configuration registers and the segment controller
-keep at most six sinks so that the change's flops can join them.
+11.1 Function
+-------------
+
+The minimum-length revision is the late change to the base design. It
+accepts a segment shorter than a configured minimum length Lmin without
+splitting it. Lmin is set by bits 4:0 of B9 (section 3.2), from 0 to 31
+edgels, and is 0 after core reset. The ports, SRAMs, clock tree and the cycle
+schedule of section 4.5 are those of the base revision, and Lmin = 0 gives
+exactly the base behaviour, vertex for vertex and cycle for cycle. The
+revision is kept as a patch to the frozen RTL, eco/min_length.patch, which
+``make eco-rtl`` applies to a copy of rtl/.
+
+11.2 Length and accept condition
+--------------------------------
+
+The length n of a segment from F to G is the number of edgels that its scan
+accepted, with both F and G counted. It is the count n of the segment's
+moments (section 4.4), so two segments of one chain both count the edgel at
+which they meet. Every segment has n of at least 2, and n is final in the
+cycle before its decision cycle. The split test of section 4.4 becomes the
+following.
+
+.. code-block:: text
+
+   split when  dmax^2 > tol^2 * (dX^2 + dY^2),  n >= Lmin,  the stack has room  and  the deadline is not active
+
+A segment with n < Lmin is accepted with its moments in its decision cycle,
+as a segment within tolerance would be, and the chain continues by the
+accept rule of section 4.4. The outcome at the boundary is given in the
+following table for Lmin = 8 and a segment whose distance exceeds the
+tolerance.
+
+====  ===============================================================
+n     Outcome
+====  ===============================================================
+7     accepted without a split, status_split_limited is not set
+8     split test as in the base revision
+9     split test as in the base revision
+====  ===============================================================
+
+A segment of two edgels has dmax = 0 and never splits, so Lmin from 1 to 3
+also gives the base behaviour. With Lmin = 31 every segment of up to 30
+edgels is accepted.
+
+In a decision cycle status_split_limited is set only when the distance
+exceeds the tolerance and n >= Lmin, whether the accept was forced by a full
+stack or by the deadline. A segment accepted because n < Lmin never sets it,
+even when the stack is full or the deadline is active. Segments accepted
+without a scan set it as in the base revision.
+
+11.3 Settings in flight
+-----------------------
+
+Lmin takes the path of the split tolerance. It is staged when a packet is
+accepted, becomes the frame's at the start of frame, is copied into a strip's
+settings when the strip closes, and is copied again by the splitter when the
+strip is handed over. A packet between two frames with no blanking therefore
+never reaches a strip of the earlier frame, including its last strip, which
+is split after the later frame has started.
+
+11.4 Implementation
+-------------------
+
+Each register stage of the split tolerance is repeated at 5 bits, and the
+compare n < Lmin is made and registered in the cycle before the decision. The
+new registers are given in the following table with the clock leaf group
+(section 7.3) whose pattern their names match.
+
+========================================  ====  ===================================  =======
+Register                                  Bits  Loaded                               Group
+========================================  ====  ===================================  =======
+u_config.staged_split_tol_length          5     packet accepted                      config
+u_config.frm_split_tol_length             5     start of frame in the decoder        config
+u_chainer.frame_split_tol_length          5     start of frame in the chainer        config
+u_chainer.strip_split_tol_length_pending  5     strip close, or move from the queue  config
+u_chainer.strip_split_tol_length_queued   5     strip close while one strip waits    config
+u_chainer.strip_split_tol_length          5     hand-over                            config
+u_splitter.split_tol_length               5     strip start                          config
+u_splitter.token_short                    1     every cycle, n < Lmin                segment
+u_splitter.stack_full_or_short            1     every cycle, stack full or n < Lmin  segment
+========================================  ====  ===================================  =======
+
+The change adds 35 flops to the config group and 2 to the segment group.
+stack_full_or_short takes the place of the stack-full bit at the one gate
+that blocks a split, so the path from the distance compare through that
+gate keeps its cells, and the stack-full bit keeps its other loads.
+token_short keeps short segments out of status_split_limited. Both flops load
+in every cycle, and in the decision cycle they hold the compare of the cycle
+before, which is that of the decision cycle because n and the stack depth do
+not change in between.
 
 12 Design status
 ================
