@@ -15,6 +15,8 @@ Segment = namedtuple(
     "Segment",
     "chain first last unscanned sx sy ex ey n su sv suu svv suv merge_tol cycle")
 
+Decision = namedtuple("Decision", "chain edgels beyond short full deadline")
+
 
 def budget(W, last_strip):
     b = (47 * W) // 8 - 1200
@@ -24,12 +26,14 @@ def budget(W, last_strip):
 
 
 class StripSplitter:
-    def __init__(self, strip, split_tol, merge_tol, lanes, deadline):
+    def __init__(self, strip, split_tol, merge_tol, lanes, deadline, min_length=0):
         self.strip = strip
         self.split_tol = split_tol
         self.merge_tol = merge_tol
         self.lanes = lanes
         self.deadline = deadline
+        self.min_length = min_length
+        self.decisions = []
         self.segments = []
         self.split_limited = False
         self.deadline_fired = False
@@ -216,16 +220,19 @@ class StripSplitter:
                         dmax = cross
                         m_addr, m_dir = address, direction
                 want_split = dmax * dmax > self.split_tol ** 2 * (dx * dx + dy * dy)
+                short = len(accepted) < self.min_length
+                self.decisions.append(Decision(c, len(accepted), want_split, short,
+                                               len(stack) == STACK_DEPTH, kd == decision))
 
-                if want_split and len(stack) < STACK_DEPTH and kd != decision:
+                if want_split and not short and len(stack) < STACK_DEPTH and kd != decision:
                     stack.append((g_addr, g_dir))
                     g_addr = m_addr
                     start = decision
                     scan_low = decision + 1
                     continue
 
-                # accept with moments
-                if want_split:
+                # accept with moments, a short accept is not a limited split
+                if want_split and not short:
                     self.split_limited = True
                 moments = self.moments(accepted, head_xy)
                 self.emit(c, first, not stack, False, f_addr, g_addr, moments, decision)
@@ -248,18 +255,20 @@ class StripSplitter:
 
 
 def split_strip(strip, split_tol, merge_tol, lanes=2, budget=None, forced=False,
-                stats=None):
+                stats=None, min_length=0):
     """Split one strip. Returns (segments, done cycle, split_limited).
 
     budget is the cycle in which the deadline becomes active (None: never),
-    forced makes it active from cycle 0.
+    forced makes it active from cycle 0. A segment of fewer scanned edgels
+    than min_length is accepted without a split (0: never).
     """
     deadline = 0 if forced else (NEVER if budget is None else budget)
-    splitter = StripSplitter(strip, split_tol, merge_tol, lanes, deadline)
+    splitter = StripSplitter(strip, split_tol, merge_tol, lanes, deadline, min_length)
     cycles = splitter.run()
     if stats is not None:
         stats["deadline_fired"] = splitter.deadline_fired
         stats["scans"] = splitter.scans
         stats["redirects"] = splitter.redirects
         stats["waiting"] = splitter.waiting
+        stats["decisions"] = splitter.decisions
     return splitter.segments, cycles, splitter.split_limited

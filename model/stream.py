@@ -21,6 +21,9 @@ DEFAULT_SETTINGS = {
 # word are discarded
 RESET_WINDOW = 2
 
+# The minimum-length revision reads B9 bits 4:0 as the minimum segment length
+REVISIONS = ("base", "min_length")
+
 # Early ends closer than this to a strip's split end leave the forced cycle open
 TIMING_GUARD = 80
 
@@ -51,6 +54,7 @@ class StripRecord:
     next_last_pixel: int = None
     settings: dict = None
     row_end: dict = None
+    decisions: list = None
 
 
 @dataclass
@@ -101,8 +105,11 @@ class Frame:
 
 
 class StreamModel:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
         self.lanes = lanes
+        self.revision = revision
         self.epoch = 0
         self.frames = 0
         self.warnings = []
@@ -164,7 +171,7 @@ class StreamModel:
             stats = {}
             segments, cycles, limited = splitter.split_strip(
                 strip, settings["split_tol"], settings["merge_tol"], self.lanes,
-                budget, forced, stats)
+                budget, forced, stats, self.min_length(settings))
             vertices = merger.merge(segments)
 
             # hand-over timing against the splitter
@@ -190,12 +197,17 @@ class StreamModel:
                 split_limited=limited, segments=len(segments), vertices=len(vertices),
                 polylines=sum(1 for v in vertices if v[2]),
                 last_vertex=len(self.vertices), close_index=close_index,
-                settings=settings, row_end=frame.row_end)
+                settings=settings, row_end=frame.row_end, decisions=stats["decisions"])
             self.strips.append(record)
             if forced:
                 return
         if not complete:
             self.check_early_end(frame, index)
+
+    def min_length(self, settings):
+        if self.revision == "min_length":
+            return settings["reserved"] & 0x1F
+        return 0
 
     def check_early_end(self, frame, index):
         """An early end forces the deadline of a strip still in split, at a
@@ -321,7 +333,7 @@ class StreamModel:
 
 
 
-def run(beats, lanes=2):
+def run(beats, lanes=2, revision="base"):
     """Model a stimulus: stim words (int) or (tvalid, tuser, tlast, data) tuples."""
     words = []
     for beat in beats:
@@ -330,7 +342,7 @@ def run(beats, lanes=2):
         else:
             tvalid, tuser, tlast, data = beat
             words.append((tvalid << 10) | (tuser << 9) | (tlast << 8) | data)
-    return StreamModel(lanes).run(words)
+    return StreamModel(lanes, revision).run(words)
 
 
 def read_hex(path):
@@ -340,7 +352,7 @@ def read_hex(path):
 
 def main(argv):
     if len(argv) < 2:
-        print("usage: python3 -m model.stream CASE [LANES]")
+        print("usage: python3 -m model.stream CASE [LANES [REVISION]]")
         return 2
     name = argv[1]
     lanes = int(argv[2]) if len(argv) > 2 else 2
@@ -350,8 +362,15 @@ def main(argv):
         here = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
         stem = os.path.join(here, "tests", "cases", name)
     words = read_hex(stem + ".stim.hex")
-    result = run(words, lanes)
 
+    # a case of the minimum-length revision carries it in meta word 7
+    meta = read_hex(stem + ".meta.hex") if os.path.exists(stem + ".meta.hex") else []
+    revision = REVISIONS[meta[7]] if len(meta) > 7 else "base"
+    if len(argv) > 3:
+        revision = argv[3]
+    result = run(words, lanes, revision)
+
+    print("revision    %s" % revision)
     print("beats       %d" % sum(1 for w in words if (w >> 10) & 1))
     print("stim words  %d" % len(words))
     print("frames      %d" % result.frames)
@@ -383,7 +402,6 @@ def main(argv):
         return 0
     expected = read_hex(stem + ".vtx.hex")
     got = [(int(v[2]) << 32) | merger.vertex_word(v) for v in result.vertices]
-    meta = read_hex(stem + ".meta.hex")
     vertices_match = expected == got
     status_match = meta[2] == result.status_bits()
     print("")
