@@ -62,7 +62,8 @@
       "+test=deadline",
       "+test=rx_reset",
       "+test=core_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -713,6 +713,87 @@ def case_both_resets():
     print("    reset after beat %d of the frame" % point)
 
 
+# ----------------------------------------------------------------------------
+# 9b. Reset window
+# ----------------------------------------------------------------------------
+
+# Reset kinds as (name, core_rst_n, rx_rst_n)
+WINDOW_RESETS = [("rx_rst_n", False, True), ("core_rst_n", True, False), ("both", True, True)]
+
+
+def window_frame(seed, rows):
+    """A frame in the default 2,048-pixel rows, cut 100 pixels into row rows."""
+    words = frame_words(quiet_bottom(2048, 24, seed, 13))
+    return words[:rows * 2048 + 100]
+
+
+def case_reset_window():
+    """Each reset at its minimum length, released once with a start of frame
+    at edge 1, which is dropped, and once at edge 2, which starts a frame."""
+    W = 256
+    H = 16
+    stim = Stim()
+    opening(stim, H, W)
+    result = stream.run(stim.words, LANES)
+    epoch_start = 0
+    epochs = []
+    seed = 110
+
+    # A core reset clears the model, so an epoch runs on its own words and its
+    # indices are shifted back. Each epoch's last vertex leaves before the next
+    # core reset, so the bench compares the vertices of every epoch in order.
+    for kind, core, rx in WINDOW_RESETS:
+        for edge in (1, 2):
+            seed += 1
+            if core:
+                epochs.append((epoch_start, result))
+                epoch_start = len(stim.words)
+            stim.reset(4, core=core, rx=rx)
+            release = len(stim.words)
+            stim.idle(edge)
+
+            # a core reset returns the settings to 2,048 x 1,024
+            if core:
+                stim.extend(window_frame(seed, 20 if edge == 2 else 11))
+                stim.packet(settings_body(H, W))
+            else:
+                stim.frame(scene(W, H, seed))
+
+            words = stim.words[epoch_start:]
+            result = stream.run(words, LANES)
+            if result.warnings:
+                raise RuntimeError("reset_window: %s" % "; ".join(result.warnings))
+            if result.frames != edge - 1:
+                raise RuntimeError("reset_window: %s with the start of frame at edge %d gives "
+                                   "%d frames in its epoch" % (kind, edge, result.frames))
+            print("    %-10s release at word %6d, start of frame at edge %d %s"
+                  % (kind, release, edge, "starts a frame" if edge == 2 else "is dropped"))
+            stim.idle(tail_cycles(result, words))
+    epochs.append((epoch_start, result))
+
+    vertices = []
+    strip_words = []
+    for start, epoch in epochs:
+        for s in epoch.strips:
+            if s.next_last_pixel is not None and s.vertices > 0:
+                strip_words.extend([len(vertices) + s.last_vertex, start + s.next_last_pixel])
+        vertices.extend((int(v[2]) << 32) | merger.vertex_word(v) for v in epoch.vertices)
+
+    meta = [len(stim.words), len(vertices), result.status_bits(), len(strip_words) // 2,
+            0, tail_cycles(result, stim.words[epoch_start:]), 0xF]
+    print("%-13s words %7d  beats %7d  vertices %6d  epochs %d  status %x"
+          % ("reset_window", len(stim.words), sum(1 for w in stim.words if (w >> 10) & 1),
+             len(vertices), len(epochs), result.status_bits()))
+    print("    vertices per epoch %s, measured strips %d"
+          % (" ".join(str(len(epoch.vertices)) for _, epoch in epochs), meta[3]))
+
+    base = os.path.join(CASE_DIR, "reset_window")
+    write_hex(base + ".stim.hex", stim.words, 4)
+    write_hex(base + ".vtx.hex", vertices, 9)
+    write_hex(base + ".meta.hex", meta, 8)
+    write_hex(base + ".strips.hex", strip_words, 8)
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -724,6 +805,7 @@ CASES = {
     "rx_reset": case_rx_reset,
     "core_reset": case_core_reset,
     "both_resets": case_both_resets,
+    "reset_window": case_reset_window,
 }
 
 
