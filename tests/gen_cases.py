@@ -192,10 +192,18 @@ def tail_cycles(result, words):
     return max(400, int(end / CORE_PER_RX) - len(words) + 400)
 
 
-def finish(name, stim, compare_mode=0, status_mask=0xF, report=None):
-    result = stream.run(stim.words, LANES)
+def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="base"):
+    result = stream.run(stim.words, LANES, revision)
     if result.warnings:
         raise RuntimeError("%s: %s" % (name, "; ".join(result.warnings)))
+
+    # A base case writes B9 = 0, so the minimum-length revision must give the
+    # same vertices, flags and splitter cycles
+    if revision == "base":
+        other = stream.run(stim.words, LANES, "min_length")
+        if (other.vertices != result.vertices or other.status != result.status
+                or [s.cycles for s in other.strips] != [s.cycles for s in result.strips]):
+            raise RuntimeError("%s: the minimum-length revision gives another result" % name)
     beats = sum(1 for w in stim.words if (w >> 10) & 1)
     print("%-13s words %7d  beats %7d  vertices %6d  strips %3d  status %x"
           % (name, len(stim.words), beats, len(result.vertices), len(result.strips),
@@ -208,6 +216,8 @@ def finish(name, stim, compare_mode=0, status_mask=0xF, report=None):
                 if s.next_last_pixel is not None and s.vertices > 0]
     meta = [len(stim.words), len(vertices), result.status_bits(), len(measured),
             compare_mode, tail_cycles(result, stim.words), status_mask]
+    if revision != "base":
+        meta.append(stream.REVISIONS.index(revision))
 
     base = os.path.join(CASE_DIR, name)
     write_hex(base + ".stim.hex", stim.words, 4)
@@ -794,6 +804,169 @@ def case_reset_window():
     write_hex(base + ".strips.hex", strip_words, 8)
 
 
+# ----------------------------------------------------------------------------
+# 10. Minimum-length revision
+# ----------------------------------------------------------------------------
+
+def corner_bars(canvas, columns, widths, bottom, top=-5):
+    """Dark bars that end in row bottom. The left edge of each turns along the
+    bar's end, so it gives one chain bent at (column, bottom) whose edgel
+    count follows the width."""
+    for column, width in zip(columns, widths):
+        canvas.rect(column, top, column + width, bottom)
+
+
+def beyond_tolerance(result, frame, strip=None):
+    """Decisions whose distance exceeded the tolerance, as (short, edgels) pairs."""
+    return [(d.short, d.edgels) for s in result.strips
+            if s.frame == frame and (strip is None or s.index == strip)
+            for d in s.decisions if d.beyond]
+
+
+def length_table(result):
+    print("    frame  minimum  short accepts (edgels)      beyond tolerance, n >= minimum (edgels)")
+    for number in sorted({s.frame for s in result.strips}):
+        minimum = [s.settings["reserved"] & 0x1F for s in result.strips if s.frame == number][0]
+        pairs = beyond_tolerance(result, number)
+        short = sorted(n for is_short, n in pairs if is_short)
+        long = sorted(n for is_short, n in pairs if not is_short)
+        print("    %5d  %7d  %2d %-22s  %2d %s"
+              % (number, minimum, len(short), short, len(long), long))
+
+
+def require(name, condition, message):
+    if not condition:
+        raise RuntimeError("%s: %s" % (name, message))
+
+
+def visible(name, result, words, frames):
+    """Short accepts must change the vertices, not only the splitter's cycles."""
+    base = stream.run(words, LANES, "base")
+    for frame in frames:
+        require(name, frame_vertices(result, frame)[0] != frame_vertices(base, frame)[0],
+                "frame %d gives the base vertices" % frame)
+
+
+def frame_vertices(result, frame):
+    strips = [s for s in result.strips if s.frame == frame]
+    first = strips[0].last_vertex - strips[0].vertices
+    return result.vertices[first:strips[-1].last_vertex], [s.cycles for s in strips]
+
+
+def case_min_length_bounds():
+    W = 256
+    H = 24
+    stim = Stim()
+
+    # minimum 0 first, which must give the base result. Merge tolerance 0
+    # keeps split segments apart, so a short accept shows in the vertices.
+    opening(stim, H, W, merge=0)
+    canvas = Canvas(W, H)
+    corner_bars(canvas, (40, 100, 160), (5, 6, 6.5), 10)
+    bars = canvas.pixels(111)
+    stim.frame(bars)
+    stim.idle(20)
+
+    # minimum 8 against bent chains of 7, 8 and 9 edgels
+    stim.packet(settings_body(H, W, merge=0, reserved=8))
+    stim.idle(4)
+    stim.frame(bars)
+    stim.idle(20)
+
+    # minimum 31 in a packet that also changes size, thresholds and tolerances
+    W = 512
+    H = 32
+    stim.packet(settings_body(H, W, low=14, high=44, split=12, merge=2, reserved=31))
+    stim.idle(4)
+    canvas = Canvas(W, H)
+    corner_bars(canvas, (40, 150, 260), (27.5, 28.5, 29.5), 10)
+    corner_bars(canvas, (380, 420, 460), (5, 6, 7), 10)
+    stim.frame(canvas.pixels(112))
+
+    def report(result):
+        strip_table(result)
+        length_table(result)
+        name = "min_length_bounds"
+        base = stream.run(stim.words, LANES, "base")
+        require(name, frame_vertices(result, 1) == frame_vertices(base, 1),
+                "minimum 0 differs from the base revision")
+        pairs = beyond_tolerance(result, 1)
+        require(name, pairs and not any(short for short, _ in pairs),
+                "frame 1 has no split test beyond tolerance, or a short accept")
+        pairs = beyond_tolerance(result, 2)
+        for wanted in ((True, 7), (False, 8), (False, 9)):
+            require(name, wanted in pairs, "minimum 8 lacks %s" % (wanted,))
+        require(name, all(short == (n < 8) for short, n in pairs), "minimum 8 misjudged")
+        pairs = beyond_tolerance(result, 3)
+        for wanted in ((True, 30), (False, 31), (False, 32), (True, 7)):
+            require(name, wanted in pairs, "minimum 31 lacks %s" % (wanted,))
+        require(name, all(short == (n < 31) for short, n in pairs), "minimum 31 misjudged")
+        visible(name, result, stim.words, (2, 3))
+
+    finish("min_length_bounds", stim, report=report, revision="min_length")
+
+
+def case_min_length_frames():
+    W = 256
+    H = 24
+    stim = Stim()
+    opening(stim, H, W, merge=0)
+
+    # bent chains of 8 and 9 edgels in strip 1, of 5 and 6 in the last strip
+    canvas = Canvas(W, H)
+    corner_bars(canvas, (40, 100), (5, 6), 10)
+    corner_bars(canvas, (160, 200), (2, 3), 18, top=5)
+    image = canvas.pixels(121)
+
+    # minimum 0, 7, 0 with each packet between two frames and no blanking
+    stim.frame(image)
+    stim.packet(settings_body(H, W, merge=0, reserved=7))
+    stim.frame(image)
+    stim.packet(settings_body(H, W, merge=0))
+    stim.frame(image)
+
+    def report(result):
+        strip_table(result)
+        length_table(result)
+        name = "min_length_frames"
+        last = H // 8 - 1
+        for frame, minimum in ((1, 0), (2, 7), (3, 0)):
+            pairs = beyond_tolerance(result, frame, last)
+            require(name, (minimum > 0, 5) in pairs and (minimum > 0, 6) in pairs,
+                    "last strip of frame %d not split under minimum %d" % (frame, minimum))
+            pairs = beyond_tolerance(result, frame)
+            require(name, all(short == (n < minimum) for short, n in pairs),
+                    "frame %d not split under minimum %d" % (frame, minimum))
+        visible(name, result, stim.words, (2,))
+
+    finish("min_length_frames", stim, report=report, revision="min_length")
+
+
+def case_min_length_status():
+    W = 256
+    H = 24
+    stim = Stim()
+
+    # split tolerance one pixel, minimum 8, a chain of seven edgels bent at (100, 10)
+    opening(stim, H, W, split=16, merge=0, reserved=8)
+    canvas = Canvas(W, H)
+    corner_bars(canvas, (100,), (5,), 10)
+    stim.frame(canvas.pixels(131))
+
+    def report(result):
+        strip_table(result)
+        length_table(result)
+        name = "min_length_status"
+        decisions = [d for s in result.strips for d in s.decisions if d.beyond]
+        require(name, len(decisions) == 1 and decisions[0].edgels == 7 and decisions[0].short
+                and not decisions[0].full and not decisions[0].deadline,
+                "the seven-edgel chain is not the only short accept: %s" % decisions)
+        require(name, not result.status["split_limited"], "status_split_limited set")
+        visible(name, result, stim.words, (1,))
+
+    finish("min_length_status", stim, report=report, revision="min_length")
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -806,6 +979,9 @@ CASES = {
     "core_reset": case_core_reset,
     "both_resets": case_both_resets,
     "reset_window": case_reset_window,
+    "min_length_bounds": case_min_length_bounds,
+    "min_length_frames": case_min_length_frames,
+    "min_length_status": case_min_length_status,
 }
 
 
