@@ -80,6 +80,23 @@ function: cases
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck
 
+# The minimum-length revision's RTL, the frozen files with its patch applied in
+# a copy. A hunk that needs fuzz or lands at an offset fails the target, because
+# either means that the frozen files no longer match the patch.
+.PHONY: eco-rtl
+ECO_RTL       = $(WORK_HOME)/eco/rtl
+ECO_PATCH_LOG = $(WORK_HOME)/eco/min_length.patch.log
+
+eco-rtl:
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -d $(WORK_HOME)/eco -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/min_length.patch \
+	  > $(ECO_PATCH_LOG) 2>&1 || { cat $(ECO_PATCH_LOG); exit 1; }
+	cat $(ECO_PATCH_LOG)
+	! grep -Eiq 'offset|fuzz|reject|fail' $(ECO_PATCH_LOG)
+	! ls $(ECO_RTL)/*.rej $(ECO_RTL)/*.orig 2> /dev/null
+
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
