@@ -27,11 +27,10 @@ if {![file exists $spef]} {
 }
 
 # Margins of the round. Slew and load aim 10% inside the limits; setup keeps
-# 50 ps for the difference between this timing and sign-off's; hold keeps the
-# flow's margin.
+# 100 ps for the wires that the round draws; hold keeps the flow's margin.
 set eco_slew_margin  10
 set eco_cap_margin   10
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 set eco_hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 # The shift round's hold margin. r11's shift round aimed at 50 ps, and the
@@ -255,6 +254,39 @@ if {$eco_mode eq "shift"} {
     incr long_buffers [buffer_long_net $driver "${round}_$long_index"]
   }
   puts "ECO: $long_buffers buffers on nets with an extracted slew or load miss"
+
+  # The repair never places a buf_1, because every net it makes is timed
+  # without wire until the router draws it
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+
+  # Wire load of the nets that the repair made
+  # The timer takes no estimate beside extracted parasitics (EST-0104), so a
+  # net whose pins the repair changed is timed with no wire at all (EST-0027).
+  # In r13 a buf_1 placed that way on a 140 fF branch of the merger's test
+  # cost 0.54 ns once routed. Each such net gets the capacitance of its
+  # half-perimeter at the layer RC's signal wire, scaled for max RC, and the
+  # repair runs again with it. That layer RC's placement estimate matched
+  # extraction within 2% at the median in r13, and the half-perimeter is the
+  # shortest wire that can join the pins.
+  set wire_cap_per_um [expr {1.73072e-4 * 1.12}]
+  set loaded_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $net_state $name] && [dict get $net_state $name] eq [net_pins $net]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set_load [expr {$length * $wire_cap_per_um}] [get_nets $name]
+    incr loaded_nets
+  }
+  puts "ECO: $loaded_nets changed nets carry their half-perimeter wire load"
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
