@@ -904,6 +904,7 @@ def case_min_length_bounds():
         visible(name, result, stim.words, (2, 3))
 
     finish("min_length_bounds", stim, report=report, revision="min_length")
+    return stim
 
 
 def case_min_length_frames():
@@ -940,6 +941,7 @@ def case_min_length_frames():
         visible(name, result, stim.words, (2,))
 
     finish("min_length_frames", stim, report=report, revision="min_length")
+    return stim
 
 
 def case_min_length_status():
@@ -965,6 +967,37 @@ def case_min_length_status():
         visible(name, result, stim.words, (1,))
 
     finish("min_length_status", stim, report=report, revision="min_length")
+    return stim
+
+
+def short_accepts(result):
+    return sum(1 for s in result.strips for d in s.decisions if d.short and d.beyond)
+
+
+def case_min_length():
+    """The three cases above as one run, because the sign-off bench takes at
+    most twelve runs and the revision's bench runs every base case as well."""
+    stim = Stim()
+    expected = 0
+    for number, part in enumerate((case_min_length_bounds, case_min_length_frames,
+                                   case_min_length_status)):
+        words = part().words
+        expected += short_accepts(stream.run(words, LANES, "min_length"))
+
+        # later parts start at their first packet, without the opening reset
+        if number:
+            start = next(i for i, w in enumerate(words) if w == word(tuser=1, tlast=1))
+            words = words[start:]
+            stim.idle(600)
+        stim.extend(words)
+
+    def report(result):
+        count = short_accepts(result)
+        print("    short accepts beyond tolerance %d, in the three cases %d" % (count, expected))
+        require("min_length", count == expected and result.status_bits() == 0,
+                "the joined run differs from its parts")
+
+    finish("min_length", stim, report=report, revision="min_length")
 
 
 CASES = {
@@ -982,6 +1015,7 @@ CASES = {
     "min_length_bounds": case_min_length_bounds,
     "min_length_frames": case_min_length_frames,
     "min_length_status": case_min_length_status,
+    "min_length": case_min_length,
 }
 
 
