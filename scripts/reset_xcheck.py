@@ -22,6 +22,15 @@ CELL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V
 RESETS_NS = [40.0, 400.0]
 CYCLES    = 400
 
+# Each reset alone and both together. The rx reset keeps the core's state, so
+# it is applied to a frame in progress after a reset of both, and must end
+# that frame with status_frame_error.
+CASES = [
+    ("both", "both resets"),
+    ("core", "core_rst_n alone"),
+    ("rx",   "rx_rst_n alone"),
+]
+
 # The release is asynchronous, so the first rx_clk edge may come a period
 # later, and two synchronizer stages follow
 SETTLE_NS = (1 + 2) * 10.0
@@ -88,26 +97,32 @@ def main():
          TESTBENCH, converted, *models], os.path.join(options.work, "iverilog.log"))
 
     failures = 0
-    for reset_ns in RESETS_NS:
-        log = os.path.join(options.work, f"reset_{reset_ns:.0f}ns.log")
-        run(["vvp", "-n", simulation, f"+reset_ns={reset_ns}", f"+settle_ns={SETTLE_NS}", f"+cycles={CYCLES}"],
-            log, cwd=options.work)
-        text = open(log).read()
-        result = re.search(r"^RESULT (\d+) errors in (\d+) samples", text, re.MULTILINE)
-        data = re.search(r"^DATA_X (\d+)", text, re.MULTILINE)
-        release = re.search(r"^RELEASE (\S+) ns", text, re.MULTILINE)
-        if not result or not data or not release:
-            fail(f"simulation with {reset_ns:.0f} ns reset gave no result, see {log}")
-        errors, samples = int(result.group(1)), int(result.group(2))
-        for line in re.findall(r"^ERROR .*$", text, re.MULTILINE):
-            print(f"      {line}")
-        passed = errors == 0 and samples >= CYCLES
-        print(f"{'ok   ' if passed else 'FAIL '} resets low for {reset_ns:.0f} ns: {errors} of {samples} samples "
-              f"with a control output unknown or vertex_tvalid high, from {SETTLE_NS:.0f} ns after release "
-              f"for {CYCLES} core_clk cycles")
-        if int(data.group(1)):
-            print(f"note: vertex_tdata unknown at {data.group(1)} samples, while vertex_tvalid is low")
-        failures += not passed
+    for case, title in CASES:
+        for reset_ns in RESETS_NS:
+            log = os.path.join(options.work, f"reset_{case}_{reset_ns:.0f}ns.log")
+            run(["vvp", "-n", simulation, f"+case={case}", f"+reset_ns={reset_ns}", f"+settle_ns={SETTLE_NS}",
+                 f"+cycles={CYCLES}"], log, cwd=options.work)
+            text = open(log).read()
+            result = re.search(r"^RESULT (\d+) errors in (\d+) samples", text, re.MULTILINE)
+            data = re.search(r"^DATA_X (\d+)", text, re.MULTILINE)
+            frame_error = re.search(r"^FRAME_ERROR ([01xz])$", text, re.MULTILINE)
+            releases = re.findall(r"^RELEASE (\S+) ns", text, re.MULTILINE)
+            if not result or not data or not frame_error or len(releases) != (2 if case == "rx" else 1):
+                fail(f"{title} for {reset_ns:.0f} ns gave no result, see {log}")
+            errors, samples = int(result.group(1)), int(result.group(2))
+            for line in re.findall(r"^ERROR .*$", text, re.MULTILINE):
+                print(f"      {line}")
+            passed = errors == 0 and samples >= CYCLES
+            print(f"{'ok   ' if passed else 'FAIL '} {title} low for {reset_ns:.0f} ns: {errors} of {samples} samples "
+                  f"with a control output unknown or vertex_tvalid high, from {SETTLE_NS:.0f} ns after the first "
+                  f"release to {CYCLES} core_clk cycles after the last")
+            if case == "rx" and frame_error.group(1) != "1":
+                print(f"FAIL  {title}: status_frame_error is {frame_error.group(1)}, not 1 from the frame that the "
+                      f"reset ended")
+                passed = False
+            if int(data.group(1)):
+                print(f"note: vertex_tdata unknown at {data.group(1)} samples, while vertex_tvalid is low")
+            failures += not passed
 
     print(f"{failures} reset cases failed" if failures else "reset X check passed")
     sys.exit(1 if failures else 0)
