@@ -351,6 +351,9 @@ module edgel_linker_tb;
 
       margin = int'($floor((accept_time(strips[2 * s + 1]) - received_time[position % VERTEX_DEPTH]) /
                            core_period));
+      $display("STRIP %0d: vertex %0d at %.3f ns, stim word %0d accepted at %.3f ns, margin %0d cycles",
+               s, strips[2 * s], received_time[position % VERTEX_DEPTH], strips[2 * s + 1],
+               accept_time(strips[2 * s + 1]), margin);
       if (margin < 1)
         report_error($sformatf("strip %0d: last vertex %0d only %0d core cycles before stim word %0d",
                                s, strips[2 * s], margin, strips[2 * s + 1]));
