@@ -16,8 +16,10 @@ cases through it step by step, covering area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards, and they recomputed its budgets. Only faults that
 could be shown with a failing case were reported. Findings R1 to R10 come from
-the first reading and S1 to S6 from a second reading of the revised plan. Every
-fix is part of the Edgel linker datasheet.
+the first reading and S1 to S6 from a second reading of the revised plan.
+Findings E1 to E4 come from a review of the late change, the minimum-length
+revision, against the specification and RTL as frozen at 707c6d7. Every fix
+is part of the Edgel linker datasheet.
 
 2 Findings
 ==========
@@ -132,3 +134,75 @@ column is a testbench run compared with the reference model.
 |         | time, so a chain of about 200 edgels |          | at full width.                         |                                  |
 |         | runs past the budget.                |          |                                        |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
+| E1      | Split tolerance 1 pixel and minimum  | high     | A segment accepted because it is       | run ``min_length_status`` (that  |
+|         | length 8. A seven-edgel chain that   |          | shorter than the minimum never sets    | chain, status word against the   |
+|         | bends at (100, 10) is beyond the     |          | status_split_limited (datasheet,       | model), passed on the revision   |
+|         | tolerance, its stack is empty and    |          | section 11.2). The patch registers the | (section 3)                      |
+|         | the deadline is off. The short term  |          | short compare as token_short and       |                                  |
+|         | accepts it, and the flag, which is   |          | leaves such accepts out of the flag.   |                                  |
+|         | set by an accept beyond the          |          |                                        |                                  |
+|         | tolerance, reports a limited split   |          |                                        |                                  |
+|         | in normal operation.                 |          |                                        |                                  |
++---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
+| E2      | The reserved byte travels from the   | high     | The minimum length takes every         | run ``min_length_frames``        |
+|         | decoder to the splitter but is read  |          | register stage of the split tolerance, | (minimum 0 then 7, no blanking,  |
+|         | nowhere, so synthesis removes every  |          | 35 flops in seven 5-bit stages, and    | A's last strip split under 0),   |
+|         | stage. Frames A (minimum 0) and B    |          | the compare is registered (datasheet,  | passed on the revision (section  |
+|         | (minimum 7) come back to back with   |          | sections 11.3 and 11.4).               | 3)                               |
+|         | no blanking, and only a staged value |          |                                        |                                  |
+|         | and a per-strip copy exist. The      |          |                                        |                                  |
+|         | packet lands about 12 cycles after   |          |                                        |                                  |
+|         | A's last pixel and A's last strip    |          |                                        |                                  |
+|         | closes at least 17 cycles after it,  |          |                                        |                                  |
+|         | so that strip is split under B's     |          |                                        |                                  |
+|         | minimum.                             |          |                                        |                                  |
++---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
+| E3      | The split gate is greater & ~full,   | high     | The short compare is made and          | segment loop slack at sign-off   |
+|         | where greater is a 28-bit compare    |          | registered in the cycle before the     | in both revisions, not yet       |
+|         | made in the decision cycle. The      |          | decision, when the edgel count is      | measured (section 3)             |
+|         | segment loop ended near zero slack,  |          | final, and ORed with the stack-full    |                                  |
+|         | and one more gate behind the compare |          | bit into stack_full_or_short, which    |                                  |
+|         | costs 0.25 to 0.46 ns at the slow    |          | drives the split gate's full input.    |                                  |
+|         | corner, so the revision fails setup. |          | Only that gate's load of the           |                                  |
+|         |                                      |          | stack-full bit moves.                  |                                  |
++---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
+| E4      | The base configuration run sent 0x15 | medium   | B9 must be written as 0 in the base    | every base run on the revision,  |
+|         | and then 0x07 in B9, legal and inert |          | (interface, section 4), the base cases | all eleven passed and equal to   |
+|         | in the base. The revision reads      |          | send 0, and every base case is run on  | the base cycle for cycle         |
+|         | minimums of 21 and 7 from the same   |          | the revision and must match the base   | (section 3)                      |
+|         | stream, so a host qualified on the   |          | beat for beat.                         |                                  |
+|         | base gets other polylines.           |          |                                        |                                  |
++---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
+
+3 Minimum-length revision runs
+==============================
+
+The revision's RTL was built by ``make eco-rtl`` from the patch of commit
+bc110e5 and run in the project's testbench, compiled by Verilator 5.046 with
+assertions on, on the cases generated at commit ea85034. Every base run was
+also traced at each core_clk edge, vertex beats and flags, and the trace was
+compared with that of the frozen RTL. The results are given in the following
+table.
+
+=====================  ==========================================  ======================================
+Run                    Revision RTL                                Frozen RTL
+=====================  ==========================================  ======================================
+the eleven base runs   pass, trace equal to the base cycle for     pass
+                       cycle
+``min_length_status``  pass                                        fail, 4 of 8 vertices
+``min_length_frames``  pass                                        fail, 83 of 134 vertices
+``min_length_bounds``  pass                                        fail, 69 of 103 vertices
+``min_length``         pass                                        fail, 216 of 245 vertices
+=====================  ==========================================  ======================================
+
+Altered copies of the patch showed which faults the runs catch. With
+token_short taken out of the flag term, all four minimum-length runs failed
+on status_split_limited. With the chainer's strip copies loaded from the
+decoder's frame value instead of its own, ``min_length_frames`` failed with
+48 vertex mismatches. A copy that hands the splitter the chainer's frame
+value instead of the waiting strip's copy passed every run, because no case
+holds a strip in the hand-over queue while the minimum changes, so that stage
+is not covered yet.
+
+The segment loop's slack of the revision at sign-off had not been measured
+when this section was written, so E3 has no covering result yet.

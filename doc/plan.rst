@@ -700,6 +700,30 @@ in every cycle, and in the decision cycle they hold the compare of the cycle
 before, which is that of the decision cycle because n and the stack depth do
 not change in between.
 
+The size of the change was estimated by synthesizing each changed module
+alone with yosys 0.69 (synth -flatten, dfflibmap and abc to the typical
+library), with SCAN_LANES = 1 and, in the base, the reserved byte's outputs
+left unread as the top level leaves them. The results are given in the
+following table. The new-logic column counts the new flops and every cell
+that feeds only new flops. The whole-module difference also holds abc's
+re-mapping of unchanged logic.
+
+==================  ===========  ===============  ========================
+Module              Flops added  New-logic cells  Whole-module difference
+==================  ===========  ===============  ========================
+config_decoder      10           10               -7 (852 to 845)
+edgel_chainer       20           55               +53 (5,377 to 5,430)
+polyline_splitter   7            25               +225 (20,785 to 21,010)
+all three           37           90               +271
+==================  ===========  ===============  ========================
+
+The new logic of 90 cells is within the change's allowance of 150 added
+cells. The top level changes only in wiring. A fresh synthesis of the
+revised splitter maps about 200 unchanged cells differently, and its split
+gate becomes a nor2 and an or2 where the base has one nor2b, so the loop's
+cells are kept only when the change is made as an ECO on the base netlist,
+with the split gate's stack-full input moved to stack_full_or_short.
+
 12 Design status
 ================
 
