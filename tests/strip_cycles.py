@@ -98,14 +98,15 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", default="workload")
-    parser.add_argument("--base", required=True, help="bench log of the case on the base RTL")
+    parser.add_argument("--base", help="bench log of the case on the base RTL")
     parser.add_argument("--revision", help="bench log of the case on the minimum-length RTL")
     args = parser.parse_args()
     stem = os.path.join(HERE, "cases", args.case)
 
-    runs = [("base", args.base)]
-    if args.revision:
-        runs.append(("min_length", args.revision))
+    runs = [(revision, log) for revision, log in (("base", args.base),
+                                                  ("min_length", args.revision)) if log]
+    if not runs:
+        parser.error("give --base, --revision or both")
     tables = {}
     for revision, log in runs:
         rows = compare(stem, log, revision)
