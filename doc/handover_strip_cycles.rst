@@ -1,0 +1,112 @@
+.. ----------------------------------------------------------------------------
+.. handover_strip_cycles.rst
+.. Strip latency of the bench against the reference model
+.. ----------------------------------------------------------------------------
+
+=================================================
+Edgel linker strip latency against the model
+=================================================
+
+1 Measurement
+=============
+
+The reference model follows the splitter cycle by cycle from each strip's
+hand-over, as the schedule of datasheet section 4.5 requires, and gives the
+splitter cycles of every strip. It is not cycle-accurate at the ports. It places
+each hand-over from the stimulus beat that closes the strip, and it does not
+model the pixel crossing, the filter and localizer pipeline, the chainer's
+close, the merger or the vertex FIFO. The bench sees only the ports. For every
+measured strip it prints the time of the strip's last vertex beat and the
+acceptance time of the next strip's last pixel, and the smallest difference of
+the two is the strip margin figure.
+
+The quantity that both can give is therefore compared. From the bench it is
+the number of core cycles from the acceptance of the pixel that closes the
+strip, the last pixel of row min(8N+10, H-1), to the strip's last vertex beat.
+From the model it is the splitter's cycles for the strip. Their difference is
+the hand-over latency plus the output latency of the merger, the FIFO and the
+output register, and it also holds the phase of rx_clk against core_clk, up to
+one core cycle. A model that is right to the cycle gives a difference that
+stays within that phase band over strips of every size.
+
+2 Sustained workload
+====================
+
+The table below is the sustained workload case (4 frames of 2,048 by 40
+pixels, 20 strips). A strip is named frame.index, and (d) marks a strip whose
+split deadline fired. Strips with no vertex, and the last strip, which has no
+next strip, are not measured.
+
+=======  ======  ========  ============  ============  ==========  ======
+Strip    Edgels  Vertices  Model split   Bench close   Difference  Margin
+                           cycles        to last                   cycles
+                                         vertex
+=======  ======  ========  ============  ============  ==========  ======
+1.0           0         0             0             -           -       -
+1.1         131        37           725         765.2        40.2   11318
+1.2         463        90          2125        2165.8        40.8    9918
+1.3         508        90          2016        2056.3        40.3   10027
+1.4         269        86      1237 (d)        1277.3        40.3   18057
+2.0         829       256          5059        5099.4        40.4    6984
+2.1        1024       256          3841        3881.0        40.0    8203
+2.2        1004       266          4416        4456.6        40.6    7627
+2.3         794       186          3632        3672.1        40.1    8411
+2.4         306        96      1273 (d)        1313.1        40.1   18021
+3.0           0         0             0             -           -       -
+3.1        1024       301          5656        5696.8        40.8    6387
+3.2        1024       280          4125        4165.4        40.4    7918
+3.3         956       290          5617        5658.0        41.0    6426
+3.4           0         0             0             -           -       -
+4.0          15         4            49          87.1        38.1   11996
+4.1        1005       273          5690        5730.7        40.7    6353
+4.2        1024       256          3841        3881.2        40.2    8202
+4.3         989       263          5207        5247.8        40.8    6836
+4.4         118        36           712             -           -       -
+=======  ======  ========  ============  ============  ==========  ======
+
+Over the 16 measured strips the difference lies between 38.1 and 41.0 cycles,
+so the largest difference is 41.0 cycles and the spread is 2.9 cycles. Fifteen
+strips, from 131 to 1,024 edgels, lie within 40.0 to 41.0, which is the phase
+band. Strip 4.0, with 15 edgels and 4 vertices, comes 2 cycles earlier than
+the others. Its cause was not investigated. The smallest margin is 6,353
+cycles on strip 4.1, which is the workload's strip margin figure.
+
+The minimum-length revision gives the same rows, with every strip's last
+vertex at the same picosecond, because the workload sends B9 = 0.
+
+3 Minimum-length revision
+=========================
+
+Short accepts change the splitter's cycles, so the joined min_length case was
+measured on the revision in the same way. Its 17 measured strips hold 10 to 132
+edgels, and several of them are shortened by short accepts (for example 146
+cycles against 168 for the same strip under a minimum of 0). The difference
+lies between 40.0 and 41.0 cycles on every one of them, so the model keeps the
+revision's cycle schedule as well. These strips are far smaller than the
+workload's, and a workload with a non-zero minimum was not run.
+
+4 Runs
+======
+
+Both tables were generated by tests/strip_cycles.py from bench logs of a
+checkout of commit c7718b4, whose RTL, bench, model and cases are those of
+this document's commit. The bench was built as the assert-bench target builds
+it (Verilator 5.046, with assertions), once with the files of rtl/ and once
+with the revision's RTL that ``make eco-rtl`` writes to build/eco/rtl, and
+each case was run as shown below. The assert-bench target keeps only the last
+line of a run, so its own logs cannot be used.
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py
+   make eco-rtl
+   # bench of rtl/ in base/, of build/eco/rtl/ in eco/, each built as in assert-bench
+   base/bench +test=workload +period_ns=8.474 > base-workload.log
+   eco/bench +test=workload +period_ns=8.474 > eco-workload.log
+   eco/bench +test=min_length +period_ns=8.474 > eco-min_length.log
+   python3 tests/strip_cycles.py --base base-workload.log --revision eco-workload.log
+   python3 tests/strip_cycles.py --case min_length --revision eco-min_length.log
+
+The script stops with an error when a run did not pass, when a STRIP line
+cannot be read, or when the bench's strips do not match the model's in number,
+vertex index or stimulus word.
