@@ -355,7 +355,7 @@ def main(argv):
         print("usage: python3 -m model.stream CASE [LANES [REVISION]]")
         return 2
     name = argv[1]
-    lanes = int(argv[2]) if len(argv) > 2 else 2
+    lanes = int(argv[2]) if len(argv) > 2 else 1
     if os.path.exists(name):
         stem = name[:-len(".stim.hex")] if name.endswith(".stim.hex") else name
     else:
