@@ -43,8 +43,10 @@ check-clock-tree: cts
 scan-shift: finish
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
 
-# Abstract, netlist and one timing model a corner, each corner in a session of its own
-views: finish
+# Hand-off views of whatever final database the build folder holds, so that a
+# copied or patched database is never rebuilt from the RTL first. Each timing
+# model has one corner in a session of its own.
+views:
 	python3 scripts/views.py --results $(RESULTS) -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
 # ============================================================================

@@ -1,22 +1,39 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # views.py
-# Writes and checks the integration views per corner
+# Writes the hand-off views of the final database
 # ----------------------------------------------------------------------------
 
 import argparse
+import ast
+import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
+import types
 
+ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN  = "edgel_linker"
 SCRIPT  = "flow/lib/views.tcl"
 CORNERS = ["slow", "typ", "fast"]
+MODES   = ["func", "shift"]
+
+# The ECO stage writes one SPEF a corner, the nominal extraction with its
+# capacitance unit scaled (flow/lib/corner_spef.tcl)
+SPEF_STEM = "5_4_eco_final"
+CAP_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+# Mode fixed in each SDC: test_mode and scan_en, and the core_clk period
+MODE_CASE   = {"func": "0", "shift": "1"}
+MODE_PERIOD = {"func": 8.474, "shift": 40.0}
 
 CLOCKED_OUTPUTS = ("vertex_", "status_")
 OUTPUT_CLOCK    = "core_clk"
+CLOCK_PIN       = "CLK"
+CLOCK_GATES     = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 
 RUN_TIMEOUT_S = 3600
 
@@ -24,6 +41,18 @@ RUN_TIMEOUT_S = 3600
 def fail(message):
     print(f"FAIL  {message}")
     sys.exit(1)
+
+
+def view_names():
+    names = {"gds": f"{DESIGN}.gds", "lef": f"{DESIGN}.lef", "netlist": f"{DESIGN}.v",
+             "scan": f"{DESIGN}_scan.txt", "pins": f"{DESIGN}_pins.txt"}
+    for corner in CORNERS:
+        names[f"spef {corner}"] = f"{DESIGN}_{corner}.spef"
+    for mode in MODES:
+        names[f"sdc {mode}"] = f"{DESIGN}_{mode}.sdc"
+        for corner in CORNERS:
+            names[f"lib {mode} {corner}"] = f"{DESIGN}_{mode}_{corner}.lib"
+    return names
 
 
 # ============================================================================
@@ -124,48 +153,190 @@ def netlist_outputs(path):
 
 
 # ============================================================================
-# Runs
+# Parasitics
 # ============================================================================
 
-def expected_files(views, corner):
-    return [os.path.join(views, name) for name in
-            (f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_{corner}.lib",
-             f"{DESIGN}_func_{corner}.sdc", f"{DESIGN}_{corner}.spef")]
+def spef_unit(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            match = re.match(r"^\*C_UNIT\s+(\S+)\s+(\S+)\s*$", line)
+            if match:
+                return float(match.group(1)), match.group(2), number
+            if number > 100:
+                break
+    fail(f"{path}: no *C_UNIT line in its header")
 
 
-def run_corner(corner, views, orfs):
-    for path in expected_files(views, corner):
-        if os.path.exists(path):
-            os.remove(path)
+def copy_spef(results, views, corner):
+    """Checks that the corner's SPEF is the nominal one with its unit scaled, and copies it."""
+    nominal = os.path.join(results, f"{SPEF_STEM}.spef")
+    scaled = os.path.join(results, f"{SPEF_STEM}_{corner}.spef")
+    for path in (nominal, scaled):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
 
-    command = orfs + ["run", f"RUN_SCRIPT={SCRIPT}", f"RUN_LOG_NAME_STEM=views_{corner}"]
-    environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_DIR=views)
+    value, unit, unit_line = spef_unit(scaled)
+    if unit != "PF" or abs(value - CAP_SCALE[corner]) > 1e-9:
+        fail(f"{scaled}: *C_UNIT {value} {unit}, where the {corner} corner takes {CAP_SCALE[corner]} PF")
+    nominal_value, nominal_unit, _ = spef_unit(nominal)
+    if (nominal_value, nominal_unit) != (1.0, "PF"):
+        fail(f"{nominal}: *C_UNIT {nominal_value} {nominal_unit}, not 1 PF")
+
+    # Every line but the unit must equal the nominal file's
+    with open(nominal) as first, open(scaled) as second:
+        for number, (left, right) in enumerate(zip(first, second)):
+            if left != right and number != unit_line:
+                fail(f"{scaled} differs from {nominal} at line {number + 1}")
+            design = re.match(r'^\*DESIGN\s+"?([^"\s]+)"?\s*$', left) if number < 20 else None
+            if design and design.group(1) != DESIGN:
+                fail(f"{nominal} is the SPEF of {design.group(1)}")
+        if first.readline() or second.readline():
+            fail(f"{scaled} and {nominal} differ in length")
+
+    target = os.path.join(views, f"{DESIGN}_{corner}.spef")
+    shutil.copyfile(scaled, target)
+    print(f"ok    spef {corner}: {SPEF_STEM}_{corner}.spef is the nominal extraction at *C_UNIT {value} PF")
+
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+def scan_tracing():
+    """The chain trace of scan_shift.py, loaded without its flush simulation."""
+    path = os.path.join(ROOT, "scripts", "scan_shift.py")
+    tree = ast.parse(open(path).read(), path)
+    # The script ends in a bare main() call, which is left out here
+    tree.body = [node for node in tree.body
+                 if not (isinstance(node, ast.Expr) and isinstance(node.value, ast.Call)
+                         and getattr(node.value.func, "id", "") == "main")]
+    module = types.ModuleType("scan_shift")
+    module.__file__ = path
+    exec(compile(tree, path, "exec"), module.__dict__)
+    return module
+
+
+def clock_root(flop, netlist, cells, drivers, stages):
+    """Input port that clocks a flop, traced back through buffers, inverters and clock gates."""
+    master, pins = netlist.instances[flop]
+    if CLOCK_PIN not in pins or len(pins[CLOCK_PIN]) != 1:
+        return None
+    net = netlist.net(pins[CLOCK_PIN][0])
+    inputs = {netlist.net(name): name for name, (direction, width) in netlist.ports.items()
+              if direction == "input" and width == 1}
+    for _ in range(64):
+        if net in inputs:
+            return inputs[net]
+        if net not in drivers:
+            return None
+        name, _pin = drivers[net]
+        master, pins = netlist.instances[name]
+        if master in stages:
+            source = stages[master][0]
+        elif master.startswith(CLOCK_GATES):
+            source = CLOCK_PIN
+        else:
+            return None
+        if len(pins.get(source, [])) != 1:
+            return None
+        net = netlist.net(pins[source][0])
+    return None
+
+
+def write_scan_chains(netlist_path, target):
+    scan = scan_tracing()
+    pdk = os.environ.get("PDK_ROOT")
+    liberty = os.path.join(pdk, scan.LIBERTY) if pdk else None
+    if not liberty or not os.path.isfile(liberty):
+        fail(f"missing {liberty or 'PDK_ROOT'}")
+
+    cells = scan.read_liberty(liberty)
+    stages, flops = scan.classify(cells)
+    netlist = scan.read_netlist(netlist_path)
+    loads = scan.connectivity(netlist, cells)
+    ports = scan.output_ports(netlist)
+
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if len(nets) == 1 and cells.get(master, {}).get(pin, (None,))[0] == "output":
+                drivers[netlist.net(nets[0])] = (name, pin)
+
+    chains = []
+    for index in range(scan.SCAN_CHAINS):
+        members, parity, error = scan.trace_chain(index, netlist, loads, ports, stages, flops)
+        if error:
+            fail(f"scan chain {index}: traced {len(members)} flops, then {error}")
+        clocks = {clock_root(flop, netlist, cells, drivers, stages) for flop in members}
+        if len(clocks) != 1 or None in clocks:
+            fail(f"scan chain {index}: its flops are clocked from {sorted(map(str, clocks))}, not one clock port")
+        chains.append((index, members, parity, clocks.pop()))
+
+    scan_flops = [name for name, (master, _) in netlist.instances.items() if master in flops]
+    stitched = sum(len(members) for _, members, _, _ in chains)
+    if stitched != len(scan_flops):
+        fail(f"{stitched} of {len(scan_flops)} scan flops are on a chain")
+
+    with open(target, "w") as out:
+        out.write(f"# Scan chains of {DESIGN}, traced through {os.path.basename(netlist_path)} by scripts/views.py\n")
+        out.write("# Flops in shift order, from scan_in to scan_out\n")
+        for index, members, parity, clock in chains:
+            out.write(f"\nchain {index} scan_in scan_in[{index}] scan_out scan_out[{index}] clock {clock} "
+                      f"length {len(members)} {'inverting' if parity else 'non-inverting'}\n")
+            out.writelines(f"  {flop}\n" for flop in members)
+            out.write(f"end chain {index}\n")
+    for index, members, parity, clock in chains:
+        print(f"ok    scan chain {index}: {len(members):5d} flops on {clock}, "
+              f"{'inverting' if parity else 'non-inverting'}")
+    print(f"ok    scan: {stitched} of {len(scan_flops)} scan flops on {len(chains)} chains")
+
+
+# ============================================================================
+# Sessions
+# ============================================================================
+
+def run_job(job, views, orfs):
+    command = orfs + ["run", f"RUN_SCRIPT={SCRIPT}", f"RUN_LOG_NAME_STEM=views_{job}"]
+    environment = dict(os.environ, VIEWS_JOB=job, VIEWS_DIR=views)
     start = time.time()
     try:
         result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=RUN_TIMEOUT_S)
     except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"{corner}: {error}")
+        fail(f"{job}: {error}")
     minutes = (time.time() - start) / 60
-    if result.returncode != 0:
+    if result.returncode != 0 or re.search(r"^\[?ERROR|^Error:", result.stdout, re.M):
         print("\n".join(result.stdout.splitlines()[-15:]))
-        fail(f"{corner}: the flow exited with {result.returncode} after {minutes:.1f} min")
-    print(f"ran   {corner} in {minutes:.1f} min")
+        fail(f"{job}: the session failed after {minutes:.1f} min (exit {result.returncode})")
+    for line in result.stdout.splitlines():
+        if line.startswith("views: ") and "wrote" not in line and "left out" not in line:
+            print(f"      {line[7:]}")
+    print(f"ran   {job} in {minutes:.1f} min")
 
 
-def check_corner(corner, views):
-    for path in expected_files(views, corner):
-        if not os.path.isfile(path) or os.path.getsize(path) == 0:
-            fail(f"{corner}: {path} is missing or empty")
+# ============================================================================
+# Checks
+# ============================================================================
 
-    sdc = os.path.join(views, f"{DESIGN}_func_{corner}.sdc")
-    if re.search(r"^\s*set_driving_cell\b", open(sdc).read(), re.M):
-        fail(f"{corner}: {sdc} keeps a set_driving_cell, whose delay the timing model would hold")
+def check_sdc(views, mode):
+    path = os.path.join(views, f"{DESIGN}_{mode}.sdc")
+    text = open(path).read()
+    cases = dict((port, value) for value, port in
+                 re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([\w\[\]]+)\}?\]", text, re.M))
+    wanted = MODE_CASE[mode]
+    if cases.get("test_mode") != wanted or cases.get("scan_en") != wanted:
+        fail(f"sdc {mode}: test_mode and scan_en are held at {cases or 'nothing'}, not both at {wanted}")
+    period = re.search(r"^create_clock -name core_clk -period (\S+)", text, re.M)
+    if not period or abs(float(period.group(1)) - MODE_PERIOD[mode]) > 1e-3:
+        fail(f"sdc {mode}: core_clk period {period.group(1) if period else 'missing'}, not {MODE_PERIOD[mode]}")
+    print(f"ok    sdc {mode}: test_mode and scan_en at {wanted}, core_clk at {MODE_PERIOD[mode]} ns")
 
+
+def check_model(mode, corner, views):
     outputs, tied = netlist_outputs(os.path.join(views, f"{DESIGN}.v"))
     if not outputs:
         fail(f"{corner}: the netlist has no output named {' or '.join(CLOCKED_OUTPUTS)}")
-    library = os.path.join(views, f"{DESIGN}_{corner}.lib")
+    library = os.path.join(views, f"{DESIGN}_{mode}_{corner}.lib")
     delays = clock_to_output(library)
     missing = [name for name in outputs if name not in tied and delays.get(name) is None]
     if missing:
@@ -175,40 +346,73 @@ def check_corner(corner, views):
             fail(f"{corner}: {name} is tied in the netlist but has a clock-to-output arc")
 
     worst = max(delays[name] for name in outputs if name not in tied)
-    print(f"pass  {corner}: {len(outputs) - len(tied)} clocked outputs with arcs, tied without: {' '.join(tied) or 'none'}, "
-          f"worst clock-to-output {worst:.3f} ns")
+    print(f"ok    lib {mode} {corner}: {len(outputs) - len(tied)} clocked outputs with arcs, tied without: "
+          f"{' '.join(tied) or 'none'}, worst clock-to-output {worst:.3f} ns")
     return worst
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True)
     parser.add_argument("--views")
-    parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
-    parser.add_argument("--check-only", action="store_true")
     parser.add_argument("orfs", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
     orfs = args.orfs[1:] if args.orfs[:1] == ["--"] else args.orfs
-    if not orfs and not args.check_only:
+    if not orfs:
         fail("no flow command after --")
-    views = os.path.abspath(args.views or os.path.join(args.results, "views"))
-    routed = os.path.join(args.results, "6_final.odb")
-    if not args.check_only and not os.path.isfile(routed):
-        fail(f"{routed} is missing")
+    results = os.path.abspath(args.results)
+    views = os.path.abspath(args.views or os.path.join(results, "views"))
+    for name in ("6_final.odb", "6_final.gds"):
+        if not os.path.isfile(os.path.join(results, name)):
+            fail(f"{os.path.join(results, name)} is missing")
 
-    worst = {}
-    for corner in args.corners:
-        if not args.check_only:
-            run_corner(corner, views, orfs)
-        worst[corner] = check_corner(corner, views)
+    # Views of an earlier database must not survive a failed run
+    if os.path.isdir(views):
+        shutil.rmtree(views)
+    os.makedirs(views)
 
-    # A session with several corners loaded gives the fast model the slow
-    # clock-to-output, which shows here as equal delays
-    if set(CORNERS) <= set(worst) and not worst["fast"] < worst["typ"] < worst["slow"]:
-        fail("worst clock-to-output is not ordered fast < typ < slow: "
-             + ", ".join(f"{corner} {worst[corner]:.3f} ns" for corner in CORNERS))
-    print(f"views: {len(worst)} passed, 0 failed")
+    # Layout and parasitics
+    shutil.copyfile(os.path.join(results, "6_final.gds"), os.path.join(views, f"{DESIGN}.gds"))
+    print("ok    gds: 6_final.gds copied")
+    for corner in CORNERS:
+        copy_spef(results, views, corner)
+
+    # Sessions: each model reads the constraints of its mode
+    for job in ["abstract"] + MODES + [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]:
+        run_job(job, views, orfs)
+
+    write_scan_chains(os.path.join(views, f"{DESIGN}.v"), os.path.join(views, f"{DESIGN}_scan.txt"))
+
+    for mode in MODES:
+        check_sdc(views, mode)
+        worst = {corner: check_model(mode, corner, views) for corner in CORNERS}
+
+        # A session with several corners loaded gives the fast model the slow
+        # clock-to-output, which shows here as equal delays
+        if not worst["fast"] < worst["typ"] < worst["slow"]:
+            fail(f"{mode}: worst clock-to-output is not ordered fast < typ < slow: "
+                 + ", ".join(f"{corner} {worst[corner]:.3f} ns" for corner in CORNERS))
+
+    # View list
+    database = digest(os.path.join(results, "6_final.odb"))
+    with open(os.path.join(views, "VIEWS"), "w") as out:
+        out.write(f"# Views of {DESIGN}, written by scripts/views.py from 6_final.odb sha256 {database}\n")
+        for kind, name in view_names().items():
+            path = os.path.join(views, name)
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                fail(f"{kind}: {path} is missing or empty")
+            out.write(f"{kind:<15} {name:<28} {os.path.getsize(path):>12d}\n")
+            print(f"view  {kind:<15} {name:<28} {os.path.getsize(path):>12d} bytes")
+    print(f"views: {len(view_names())} written in {views}")
 
 
 if __name__ == "__main__":

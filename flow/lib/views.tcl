@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Abstract, timing model and netlist for integration
+# Abstract, netlist, constraints and timing models for integration
 # ----------------------------------------------------------------------------
+
+# One job a session, named by VIEWS_JOB: "abstract" writes the LEF and the
+# netlist, a mode (func, shift) writes that mode's constraints, and a mode
+# and corner (func_slow ... shift_fast) write the timing model of the pair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -11,69 +15,200 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 set design  $::env(DESIGN_NAME)
 set routed  $::env(RESULTS_DIR)/6_final.odb
-set rules   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corners {slow typ fast}
-
-if {![info exists ::env(VIEWS_CORNER)] || $::env(VIEWS_CORNER) ni $corners} {
-  error "views: VIEWS_CORNER must be one of $corners"
-}
-set corner $::env(VIEWS_CORNER)
-
-set views_dir $::env(RESULTS_DIR)/views
-if {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne ""} {
-  set views_dir $::env(VIEWS_DIR)
-}
-file mkdir $views_dir
-
-set lef_file     $views_dir/$design.lef
-set netlist_file $views_dir/$design.v
-set spef_file    $views_dir/${design}_$corner.spef
-set sdc_file     $views_dir/${design}_func_$corner.sdc
-set lib_file     $views_dir/${design}_$corner.lib
-
-foreach path [list $routed $rules] {
-  if {![file exists $path]} {
-    error "views: missing $path"
+set modes   {func shift}
+set jobs    [concat abstract $modes]
+foreach mode $modes {
+  foreach corner $corners {
+    lappend jobs ${mode}_$corner
   }
 }
 
-# ============================================================================
-# Libraries and layout
-# ============================================================================
+if {![info exists ::env(VIEWS_JOB)] || $::env(VIEWS_JOB) ni $jobs} {
+  error "views: VIEWS_JOB must be one of $jobs"
+}
+set job $::env(VIEWS_JOB)
 
-# One corner a session. With several corners loaded, the model of the fast
-# corner takes the clock-to-output of the slow one.
-set lib_key "[string toupper $corner]_LIB_FILES"
-foreach lib_path $::env($lib_key) {
-  log_cmd read_liberty $lib_path
+if {![info exists ::env(VIEWS_DIR)] || $::env(VIEWS_DIR) eq ""} {
+  error "views: VIEWS_DIR is not set"
+}
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+if {![file exists $routed]} {
+  error "views: missing $routed"
 }
 
-log_cmd read_db $routed
+proc spef_view {corner} {
+  return $::views_dir/${::design}_$corner.spef
+}
+
+proc sdc_view {mode} {
+  return $::views_dir/${::design}_$mode.sdc
+}
+
+proc require {paths} {
+  foreach path $paths {
+    if {![file exists $path] || [file size $path] == 0} {
+      error "views: $path is missing or empty"
+    }
+  }
+}
+
+proc written {paths} {
+  require $paths
+  foreach path $paths {
+    puts [format "views: wrote %-70s %12d bytes" $path [file size $path]]
+  }
+}
+
+# Parasitics must cover every routed net of the database; a SPEF from an
+# older database leaves nets without them.
+proc check_annotation {corner} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  puts $report
+  if {![regexp {Found\s+(\d+)\s+unannotated drivers} $report -> unannotated]} {
+    error "views: report_parasitic_annotation gave no count of unannotated drivers at $corner"
+  }
+  if {![regexp {Found\s+(\d+)\s+partially unannotated drivers} $report -> partial]} {
+    error "views: report_parasitic_annotation gave no count of partial drivers at $corner"
+  }
+  puts "views: $corner parasitics leave $unannotated drivers unannotated and $partial in part"
+  if {$partial > 0} {
+    error "views: [spef_view $corner] misses part of $partial nets of the database"
+  }
+}
 
 # ============================================================================
 # Abstract and netlist
 # ============================================================================
 
-# Written ahead of extraction, which drops the router's patches from the
-# database in memory
-log_cmd write_abstract_lef -bloat_occupied_layers $lef_file
-log_cmd write_verilog -remove_cells [find_physical_only_masters] $netlist_file
+if {$job eq "abstract"} {
+  log_cmd read_db $routed
+
+  # Fill and decap cells have no signal pin and are left out. Antenna
+  # diodes stay: they load their nets, the SPEF names them and the cell
+  # Liberty holds them.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  puts "views: left out of the netlist: [lsort $physical]"
+
+  log_cmd write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  log_cmd write_verilog -remove_cells $physical $views_dir/$design.v
+
+  # Pin and macro list for the integration notes, from the database
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set micron [expr {double([$block getDefUnits])}]
+  set pins_file $views_dir/${design}_pins.txt
+  set out [open $pins_file w]
+  puts $out "# Pins and macros of $design, read from 6_final.odb by flow/lib/views.tcl (um)"
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    set edges {}
+    set layers {}
+    foreach box $boxes {
+      lappend layers [[$box getTechLayer] getName]
+      if {[$box xMin] == [$die xMin]} { lappend edges west }
+      if {[$box xMax] == [$die xMax]} { lappend edges east }
+      if {[$box yMin] == [$die yMin]} { lappend edges south }
+      if {[$box yMax] == [$die yMax]} { lappend edges north }
+    }
+    set box [lindex $boxes 0]
+    puts $out [format "pin   %-22s %-6s %-7s %-10s %-12s %4d %10.3f %10.3f %8.3f %8.3f" [$bterm getName] \
+                 [$bterm getIoType] [$bterm getSigType] [join [lsort -unique $layers] ,] \
+                 [join [lsort -unique $edges] ,] [llength $boxes] \
+                 [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2 / $micron}] \
+                 [expr {([$box xMax] - [$box xMin]) / $micron}] [expr {([$box yMax] - [$box yMin]) / $micron}]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $out [format "macro %-30s %-32s %-3s %10.3f %10.3f %10.3f %10.3f" [$inst getName] [$master getName] \
+                 [$inst getOrient] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+                 [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+  }
+  puts $out [format "die   %10.3f %10.3f %10.3f %10.3f" [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+               [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+  close $out
+
+  written [list $views_dir/$design.lef $views_dir/$design.v $pins_file]
+  exit
+}
 
 # ============================================================================
-# Parasitics
+# Constraints of a mode
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $rules
-log_cmd write_spef $spef_file
-log_cmd read_spef $spef_file
+# The port budgets count from the register nearest the mean clock arrival at
+# every corner, as sign-off times them, so all three corners are loaded here.
+# Only the constraints are written from this session.
+if {$job in $modes} {
+  require [lmap corner $corners {spef_view $corner}]
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib_path $::env([string toupper $corner]_LIB_FILES) {
+      log_cmd read_liberty -corner $corner $lib_path
+    }
+  }
+  log_cmd read_db $routed
+  foreach corner $corners {
+    log_cmd read_spef -corner $corner [spef_view $corner]
+  }
+
+  set ::env(SIGNOFF_MODE) $job
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(DESIGN_SDC)
+  set_propagated_clock [all_clocks]
+
+  foreach clock {core_clk rx_clk} {
+    foreach corner $corners {
+      puts [format "views: %s mean %s arrival at %-4s %.3f ns" $job $clock $corner \
+              [mean_clock_arrival $clock $corner]]
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  log_cmd write_sdc -no_timestamp [sdc_view $job]
+  written [list [sdc_view $job]]
+  exit
+}
 
 # ============================================================================
-# Constraints
+# Timing model of a mode and corner
 # ============================================================================
 
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
+# One corner a session. With several corners loaded, the model of the fast
+# corner takes the delays of the slow one.
+lassign [split $job _] mode corner
+require [list [spef_view $corner] [sdc_view $mode]]
+foreach lib_path $::env([string toupper $corner]_LIB_FILES) {
+  log_cmd read_liberty $lib_path
+}
+log_cmd read_db $routed
+log_cmd read_spef [spef_view $corner]
+check_annotation $corner
 
 # write_timing_model keeps the port drivers of the SDC and adds their delay
 # into every arc, where the top's own driver would count it again. OpenSTA
@@ -83,28 +218,19 @@ rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {
   puts "views: port driver left out for [llength [lindex $args end]] ports"
 }
-log_cmd read_sdc $::env(DESIGN_SDC)
+log_cmd read_sdc [sdc_view $mode]
 rename set_driving_cell ""
 rename views_set_driving_cell set_driving_cell
-
 set_propagated_clock [all_clocks]
 
-# The SDC's set_load is timed wrongly until the SPEF is read again
-log_cmd read_spef $spef_file
-
-log_cmd write_sdc -no_timestamp $sdc_file
-
-# ============================================================================
-# Timing model
-# ============================================================================
+# write_timing_model times the outputs with the SDC's load in place, and
+# then takes only the block's own net load out of its delay tables, so the
+# top would count the SDC's load twice. The model is made at no port load.
+set_load 0 [all_outputs]
 
 report_worst_slack -max
 report_worst_slack -min
-log_cmd write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 
-foreach path [list $lef_file $netlist_file $spef_file $sdc_file $lib_file] {
-  if {![file exists $path] || [file size $path] == 0} {
-    error "views: $path not written"
-  }
-  puts [format "views: %-60s %12d bytes" $path [file size $path]]
-}
+set lib_file $views_dir/${design}_${mode}_$corner.lib
+log_cmd write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib_file
+written [list $lib_file]
