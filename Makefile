@@ -49,6 +49,14 @@ scan-shift: finish
 views:
 	python3 scripts/views.py --results $(RESULTS) -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
+.PHONY: check-views
+PYTHON_EXE ?= python3
+
+# The views read back as chip integration reads them; the layout part needs
+# the klayout module
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py --results $(RESULTS) --work $(WORK_HOME)/check-views --threads $(NUM_CORES)
+
 # ============================================================================
 # Verification
 # ============================================================================
