@@ -45,9 +45,10 @@ scan-shift: finish
 
 # Hand-off views of whatever final database the build folder holds, so that a
 # copied or patched database is never rebuilt from the RTL first. Each timing
-# model has one corner in a session of its own.
+# model and each clock measurement has one corner in a session of its own.
 views:
 	python3 scripts/views.py --results $(RESULTS) -- $(ORFS) NUM_CORES=$(NUM_CORES)
+	python3 scripts/clock_report.py --views $(RESULTS)/views --work $(WORK_HOME)/clock-report --threads $(NUM_CORES)
 
 .PHONY: check-views
 PYTHON_EXE ?= python3
