@@ -192,7 +192,8 @@ def tail_cycles(result, words):
     return max(400, int(end / CORE_PER_RX) - len(words) + 400)
 
 
-def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="base"):
+def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="base",
+           measure=True):
     result = stream.run(stim.words, LANES, revision)
     if result.warnings:
         raise RuntimeError("%s: %s" % (name, "; ".join(result.warnings)))
@@ -213,7 +214,7 @@ def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="b
 
     vertices = [(int(v[2]) << 32) | merger.vertex_word(v) for v in result.vertices]
     measured = [s for s in result.strips
-                if s.next_last_pixel is not None and s.vertices > 0]
+                if measure and s.next_last_pixel is not None and s.vertices > 0]
     meta = [len(stim.words), len(vertices), result.status_bits(), len(measured),
             compare_mode, tail_cycles(result, stim.words), status_mask]
     if revision != "base":
@@ -970,17 +971,194 @@ def case_min_length_status():
     return stim
 
 
+# Core cycles from a strip's close to its hand-over, and from the splitter's
+# last cycle of a strip to the next hand-over
+HANDOVER_DRAIN = 7
+HANDOVER_AFTER_DONE = 3
+
+# At 8.474 ns every strip is handed over seven cycles after it closes, because
+# the budget and the flush end before the next strip closes, so no run at that
+# clock can tell the waiting strip's copy of the minimum from the frame copy.
+# min_length_queue holds frame A's last strip past frame B's start from about
+# 9.55 ns, and its separate run is made with +period_ns at this value.
+QUEUE_PERIOD_NS = 9.8
+
+
+class FrameCopyStaging(stream.StreamModel):
+    """The model with chosen strips split under another minimum, as a hand-over
+    that took the chainer's frame copy instead of the waiting strip's own."""
+
+    def __init__(self, lanes, revision, minimums):
+        super().__init__(lanes, revision)
+        self.minimums = minimums
+        self.calls = 0
+
+    # one call per strip, in the order of the strip list
+    def min_length(self, settings):
+        number = self.calls
+        self.calls += 1
+        if number in self.minimums:
+            return self.minimums[number]
+        return super().min_length(settings)
+
+
+def frame_copy_minimums(result, words, period_ns):
+    """Strips whose hand-over at period_ns comes after a later frame with
+    another minimum has started, as {strip number: (that minimum, core cycles
+    from that frame's start to the hand-over)}."""
+    starts = [i for i, w in enumerate(words) if (w >> 8) == 0b110]
+    if len(starts) != result.frames:
+        raise RuntimeError("%d start-of-frame beats for %d frames" % (len(starts), result.frames))
+    minimum = {s.frame: s.settings["reserved"] & 0x1F for s in result.strips}
+    moved = {}
+    free = None
+    for number, s in enumerate(result.strips):
+        handover = s.close_index * 10.0 + HANDOVER_DRAIN * period_ns
+        if free is not None:
+            handover = max(handover, free)
+        free = handover + (s.cycles + HANDOVER_AFTER_DONE) * period_ns
+
+        # the chainer takes a frame's settings a few cycles after its first beat
+        frame = sum(1 for start in starts if start * 10.0 + 3 * period_ns < handover)
+        if frame != s.frame and not s.forced and minimum[frame] != minimum[s.frame]:
+            lead = (handover - starts[frame - 1] * 10.0) / period_ns
+            moved[number] = (minimum[frame], int(lead))
+    return moved
+
+
+def deadline_strokes(W, H):
+    """Straight strokes and two weak ones that put the decision of a chain of
+    seven edgels, bent at (248, 5), exactly on the deadline of strip 0."""
+    canvas = Canvas(W, H)
+    for k, bottom in enumerate((5, 6, H + 5, H + 5, H + 5, H + 5, H + 5)):
+        canvas.rect(20 + 10 * k, -5, 23 + 10 * k, bottom)
+    for k in range(2):
+        canvas.rect(90 + 10 * k, -5, 93 + 10 * k, H + 5, 120)
+    canvas.rect(248, -5, 278, 5)
+    return canvas.pixels(141, noise=0)
+
+
+def stacked_bumps(W, H):
+    """A flat edge with nine bumps that rise away from its head. Each bump
+    takes two splits, so the ninth is found with sixteen end points stacked."""
+    columns = [18] + [32 + 8 * k for k in range(8)]
+    heights = [0.15 + 1.15 * k / 8 for k in range(9)]
+
+    def edge(x):
+        return 4.66 + sum(h * max(0.0, 1.0 - abs(x - c) / 2.0) for c, h in zip(columns, heights))
+
+    canvas = Canvas(W, H)
+    canvas.paint((0, 0, W - 1, H - 1), lambda x, y: edge(x) - y, DARK)
+    return canvas.pixels(142, noise=0)
+
+
+def wavy_band(canvas, x0, length, row, amplitude=0.6, period=10, half=1.5):
+    """Thin band whose centre line waves across rows, so a split tolerance of
+    1/16 pixel rescans it for most of a 2,048-pixel budget."""
+    def centre(x):
+        return row + amplitude * math.sin(2 * math.pi * x / period)
+
+    def distance(x, y):
+        if x < x0:
+            return math.hypot(x - x0, y - centre(x0)) - half
+        if x > x0 + length:
+            return math.hypot(x - x0 - length, y - centre(x0 + length)) - half
+        return abs(y - centre(x)) - half
+
+    canvas.paint((x0 - 5, 0, x0 + length + 10, row + 5), distance, DARK)
+
+
+def case_min_length_queue():
+    stim = Stim()
+
+    # minimum 8 in 256-pixel rows, deadline on a short decision
+    opening(stim, 16, 256, merge=0, reserved=8)
+    stim.frame(deadline_strokes(256, 16))
+    stim.idle(600)
+
+    # minimum 29 in 1,024-pixel rows, tolerance 1/16 pixel, full stack
+    stim.packet(settings_body(16, 1024, split=1, merge=0, reserved=29))
+    stim.idle(4)
+    stim.frame(stacked_bumps(1024, 16))
+    stim.idle(600)
+
+    # frame A, minimum 3: strip 0 keeps the splitter busy, bent chains of
+    # 8 to 14 edgels in the last strip
+    W = 2048
+    stim.packet(settings_body(16, W, split=1, merge=0, reserved=3))
+    stim.idle(4)
+    canvas = Canvas(W, 16)
+    wavy_band(canvas, 10, 480, 5.0)
+    corner_bars(canvas, (1200, 1260, 1320, 1380), (2, 3, 4, 5), 12, top=9)
+    stim.frame(canvas.pixels(143, noise=0))
+
+    # frame B, minimum 8, with no blanking after A's last pixel
+    stim.packet(settings_body(24, 256, merge=0, reserved=8))
+    canvas = Canvas(256, 24)
+    corner_bars(canvas, (40, 100, 160), (5, 6, 6.5), 10)
+    stim.frame(canvas.pixels(111))
+
+    # room for the last strips at the slower clock
+    stim.idle(2500)
+
+    def report(result):
+        strip_table(result)
+        name = "min_length_queue"
+        decisions = [d for s in result.strips for d in s.decisions if d.beyond]
+        at_deadline = [d for d in decisions if d.deadline]
+        at_full = [d for d in decisions if d.full]
+        require(name, at_deadline and all(d.short for d in at_deadline),
+                "no short accept at the deadline, or a long one: %s" % at_deadline)
+        require(name, at_full and all(d.short for d in at_full),
+                "no short accept with a full stack, or a long one: %s" % at_full)
+        require(name, result.status_bits() == 0, "status %x" % result.status_bits())
+        base = stream.run(stim.words, LANES, "base")
+        require(name, base.status["split_limited"], "the base revision does not set status_split_limited")
+        print("    short accepts at the deadline %d, with a full stack %d (edgels %s)"
+              % (len(at_deadline), len(at_full), [d.edgels for d in at_deadline + at_full]))
+
+        # the waiting strip and the frame copy
+        for period in (8.474, QUEUE_PERIOD_NS):
+            moved = frame_copy_minimums(result, stim.words, period)
+            print("    at %.3f ns, strips handed over under a later frame's minimum: %s"
+                  % (period, moved if moved else "none"))
+        moved = frame_copy_minimums(result, stim.words, QUEUE_PERIOD_NS)
+        waiting = [s for number, s in enumerate(result.strips) if number in moved]
+        require(name, [(s.frame, s.index) for s in waiting] == [(3, 1)],
+                "frame 3 strip 1 is not the only strip that waits past a frame start")
+        require(name, all(lead >= 20 for _, lead in moved.values()),
+                "the hand-over is less than 20 cycles after the next frame's start")
+        other = FrameCopyStaging(LANES, "min_length",
+                                 {number: m for number, (m, _) in moved.items()}).run(stim.words)
+        require(name, frame_vertices(result, 3)[0] != frame_vertices(other, 3)[0],
+                "the frame copy gives frame 3 the same vertices")
+        number = result.strips.index(waiting[0])
+        print("    frame 3 strip 1: %d vertices and %d short accepts under its own minimum 3, "
+              "%d and %d under minimum %d from the frame copy"
+              % (result.strips[number].vertices, short_accepts_of(result.strips[number]),
+                 other.strips[number].vertices, short_accepts_of(other.strips[number]),
+                 moved[number][0]))
+        visible(name, result, stim.words, (1, 2, 4))
+
+    finish("min_length_queue", stim, report=report, revision="min_length", measure=False)
+    return stim
+
+
+def short_accepts_of(strip):
+    return sum(1 for d in strip.decisions if d.short and d.beyond)
+
+
 def short_accepts(result):
-    return sum(1 for s in result.strips for d in s.decisions if d.short and d.beyond)
+    return sum(short_accepts_of(s) for s in result.strips)
 
 
 def case_min_length():
-    """The three cases above as one run, because the sign-off bench takes at
+    """The cases above as one run, because the sign-off bench takes at
     most twelve runs and the revision's bench runs every base case as well."""
     stim = Stim()
     expected = 0
     for number, part in enumerate((case_min_length_bounds, case_min_length_frames,
-                                   case_min_length_status)):
+                                   case_min_length_status, case_min_length_queue)):
         words = part().words
         expected += short_accepts(stream.run(words, LANES, "min_length"))
 
@@ -993,7 +1171,7 @@ def case_min_length():
 
     def report(result):
         count = short_accepts(result)
-        print("    short accepts beyond tolerance %d, in the three cases %d" % (count, expected))
+        print("    short accepts beyond tolerance %d, in its parts %d" % (count, expected))
         require("min_length", count == expected and result.status_bits() == 0,
                 "the joined run differs from its parts")
 
@@ -1015,6 +1193,7 @@ CASES = {
     "min_length_bounds": case_min_length_bounds,
     "min_length_frames": case_min_length_frames,
     "min_length_status": case_min_length_status,
+    "min_length_queue": case_min_length_queue,
     "min_length": case_min_length,
 }
 
