@@ -148,13 +148,13 @@ column is a testbench run compared with the reference model.
 |         | decoder to the splitter but is read  |          | register stage of the split tolerance, | (minimum 0 then 7, no blanking,  |
 |         | nowhere, so synthesis removes every  |          | 35 flops in seven 5-bit stages, and    | A's last strip split under 0),   |
 |         | stage. Frames A (minimum 0) and B    |          | the compare is registered (datasheet,  | passed on the revision (section  |
-|         | (minimum 7) come back to back with   |          | sections 11.3 and 11.4).               | 3)                               |
-|         | no blanking, and only a staged value |          |                                        |                                  |
-|         | and a per-strip copy exist. The      |          |                                        |                                  |
-|         | packet lands about 12 cycles after   |          |                                        |                                  |
-|         | A's last pixel and A's last strip    |          |                                        |                                  |
-|         | closes at least 17 cycles after it,  |          |                                        |                                  |
-|         | so that strip is split under B's     |          |                                        |                                  |
+|         | (minimum 7) come back to back with   |          | sections 11.3 and 11.4).               | 3). Run ``min_length_queue`` at  |
+|         | no blanking, and only a staged value |          |                                        | a 9.8 ns core_clk holds A's last |
+|         | and a per-strip copy exist. The      |          |                                        | strip in the hand-over queue     |
+|         | packet lands about 12 cycles after   |          |                                        | past B's start, which cannot     |
+|         | A's last pixel and A's last strip    |          |                                        | happen at 8.474 ns. It passed on |
+|         | closes at least 17 cycles after it,  |          |                                        | the revision, failed on a copy   |
+|         | so that strip is split under B's     |          |                                        | that hands over the frame copy.  |
 |         | minimum.                             |          |                                        |                                  |
 +---------+--------------------------------------+----------+----------------------------------------+----------------------------------+
 | E3      | The split gate is greater & ~full,   | high     | The short compare is made and          | segment loop slack at sign-off   |
