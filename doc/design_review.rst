@@ -200,9 +200,14 @@ token_short taken out of the flag term, all four minimum-length runs failed
 on status_split_limited. With the chainer's strip copies loaded from the
 decoder's frame value instead of its own, ``min_length_frames`` failed with
 48 vertex mismatches. A copy that hands the splitter the chainer's frame
-value instead of the waiting strip's copy passed every run, because no case
-holds a strip in the hand-over queue while the minimum changes, so that stage
-is not covered yet.
+value instead of the waiting strip's copy passed every run at the 8.474 ns
+period, because no strip waits in the hand-over queue at that period: the
+budget and the longest flush end well before the next strip closes. The run
+``min_length_queue`` at a 9.8 ns period makes the last strip of a frame wait
+297 cycles while the next frame's minimum arrives, and that copy fails it
+with 46 mismatches, while the revision passes. The run is made by hand,
+since the bench of the revision's sign-off takes twelve runs at the
+specified period, so the queued stage stays uncovered by sign-off.
 
 The segment loop's slack of the revision at sign-off had not been measured
 when this section was written, so E3 has no covering result yet.
