@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
 .PHONY: all cases bench assert-bench function synth floorplan place cts route eco finish check-floorplan \
-        check-clock-tree scan-shift views reset-xcheck early signoff ci ci-steps clean
+        check-clock-tree scan-shift views eco-synth reset-xcheck early signoff ci ci-steps clean
 
 all: finish
 
@@ -57,6 +57,20 @@ PYTHON_EXE ?= python3
 # the klayout module
 check-views:
 	$(PYTHON_EXE) scripts/check_views.py --results $(RESULTS) --work $(WORK_HOME)/check-views --threads $(NUM_CORES)
+
+# ============================================================================
+# Minimum length revision
+# ============================================================================
+
+# The revision is synthesized from the patched RTL in a results folder of its own
+ECO_WORK    = $(WORK_HOME)/eco
+ECO_VARIANT = min_length
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/edgel_linker/$(ECO_VARIANT)
+ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+eco-synth:
+	test -n "$(wildcard $(ECO_WORK)/rtl/*.sv)" || { echo "eco-synth: no patched RTL in $(ECO_WORK)/rtl"; exit 1; }
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO_WORK)/rtl/*.sv))" do-yosys-canonicalize do-yosys
 
 # ============================================================================
 # Verification
