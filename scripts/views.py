@@ -198,6 +198,36 @@ def copy_spef(results, views, corner):
     print(f"ok    spef {corner}: {SPEF_STEM}_{corner}.spef is the nominal extraction at *C_UNIT {value} PF")
 
 
+def check_spef_nets(results, views):
+    """Every routed signal net of the database has parasitics in the SPEF, and no other net has."""
+    nominal = os.path.join(results, f"{SPEF_STEM}.spef")
+    routed_file = os.path.join(views, "routed_nets.txt")
+    routed = {line.strip().replace("\\", "") for line in open(routed_file) if line.strip()}
+    os.remove(routed_file)
+
+    names, nets, section = {}, set(), None
+    with open(nominal) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                match = re.match(r"^\*(\d+)\s+(\S+)\s*$", line)
+                if match:
+                    names[f"*{match.group(1)}"] = match.group(2)
+                    continue
+                if line.strip():
+                    section = None
+            if line.startswith("*D_NET"):
+                name = line.split()[1]
+                nets.add(names.get(name, name).replace("\\", ""))
+    missing, extra = sorted(routed - nets), sorted(nets - routed)
+    if missing or extra:
+        fail(f"{nominal} does not match the database: {len(missing)} routed nets without parasitics "
+             f"({' '.join(missing[:5])}), {len(extra)} nets not in the database ({' '.join(extra[:5])})")
+    print(f"ok    spef: parasitics for exactly the {len(routed)} routed signal nets of the database")
+
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -389,6 +419,8 @@ def main():
     # Sessions: each model reads the constraints of its mode
     for job in ["abstract"] + MODES + [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]:
         run_job(job, views, orfs)
+        if job == "abstract":
+            check_spef_nets(results, views)
 
     write_scan_chains(os.path.join(views, f"{DESIGN}.v"), os.path.join(views, f"{DESIGN}_scan.txt"))
 

@@ -152,7 +152,18 @@ if {$job eq "abstract"} {
                [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
   close $out
 
-  written [list $views_dir/$design.lef $views_dir/$design.v $pins_file]
+  # Routed signal nets, which the SPEF must cover
+  set nets_file $views_dir/routed_nets.txt
+  set out [open $nets_file w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    puts $out [$net getName]
+  }
+  close $out
+
+  written [list $views_dir/$design.lef $views_dir/$design.v $pins_file $nets_file]
   exit
 }
 
