@@ -1,0 +1,348 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Hand-off views and integration data of the block
+.. ----------------------------------------------------------------------------
+
+=======================================
+Edgel linker (edgel_linker) integration
+=======================================
+
+1 Design
+========
+
+The edgel linker is a hard block of one flat level in IHP SG13G2, with 14
+single-port SRAMs and two asynchronous clocks, core_clk at 118 MHz and rx_clk
+at 100 MHz. Pixels enter on the west edge and vertices leave on the east edge,
+and the test pins are on the south edge. The block is signed off in two modes,
+``func`` and ``shift``. Its ports and packet are given in the Edgel linker
+interface, and its function and budgets in the Edgel linker datasheet.
+
+Every figure in this document is of run r13 unless a row names another run.
+Run r13 is the ECO stage of commit b8b3428 on the routed database of run r12,
+which was built from the RTL frozen at commit 707c6d7. ``make views`` writes
+the hand-off views of whatever final database the build folder holds, and
+``make check-views`` reads them back as chip integration reads them.
+
+2 Views
+=======
+
+The views are written into ``views/`` beside the final database and are
+listed in the following table. Files whose name holds a corner exist for
+``slow``, ``typ`` and ``fast``, and files whose name holds a mode exist for
+``func`` and ``shift``.
+
+================================  ==========================================================================
+File                              Content
+================================  ==========================================================================
+edgel_linker.gds                  layout with the SRAM layouts merged, a copy of the final GDS
+edgel_linker.lef                  abstract: outline, pins and obstructions
+edgel_linker.v                    netlist without fill and decap cells, with the antenna diodes
+edgel_linker_CORNER.spef          extracted parasitics of the corner
+edgel_linker_MODE.sdc             constraints of the mode, with test_mode and scan_en fixed
+edgel_linker_MODE_CORNER.lib      timing model of the mode at the corner
+edgel_linker_scan.txt             scan chains traced through the netlist
+edgel_linker_pins.txt             pins and SRAM placements read from the database
+edgel_linker_clocks.txt           clock insertion delay and skew (section 4), from scripts/clock_report.py
+VIEWS                             list of the views with the digest of the database they came from
+================================  ==========================================================================
+
+The netlist reads with the cell Liberty of the kit and the SRAM Liberty, since
+every master in it has a Liberty cell. Fill and decap cells have no signal
+pin and are left out. The 246 antenna diodes stay in, because they load their
+nets and the SPEF names them. A netlist for LVS must be taken from the GDS.
+
+The SPEF files are the last extraction of the ECO stage. The slow file is the
+nominal extraction with its capacitance unit scaled to 1.12 pF (max RC), the
+fast file to 0.88 pF (min RC), and the typ file is the nominal one. Note that
+the scale applies to every capacitance, coupling included, and that the
+resistance stays nominal at all three corners. ``make views`` checks that
+each file differs from the nominal extraction in that one line only, and
+that the extraction holds exactly the routed signal nets of the database
+(86,990 in r13), so a SPEF left over from an earlier database is refused.
+
+Each timing model is written in a session of its own, with one corner loaded,
+because a session with several corners gives the fast model the delays of the
+slow one. A model is made from the extracted netlist at an ideal clock pin,
+with no port driver, no port load and no derate. Its clock arcs hold the
+insertion delay of the clock tree, and its setup and hold values are scalars
+taken at an ideal edge at the port. The chip's own derate applies to its
+delay arcs, but not to the paths inside the block behind its setup and hold
+values (section 5.3).
+
+The constraints are those that sign-off reads, written out with the mode
+fixed. Every port budget counts from the mean clock arrival at the block's
+registers, and the SDC holds it as a delay relative to a register clock pin
+near that mean (``-reference_pin``). Those constraints therefore time the
+netlist with its SPEF, and section 5 gives the same budgets for a top level
+that uses the timing models. The SDC drives every input, the clock ports
+included, with ``sg13g2_buf_4``, which is the block's assumption and not the
+chip's.
+
+The scan chain description gives each chain's scan_in port, its flops in
+shift order, its scan_out port, clock and length. It is traced through the
+netlist's nets by the scan shift check's own tracing. The scan chain records
+inside the database still hold the order from before the chain ends were
+reordered and must not be used.
+
+3 Physical interface
+====================
+
+3.1 Outline
+-----------
+
+The outline is 2,628.48 um by 1,326.78 um with its origin at the lower left
+corner, and the LEF size equals the boundary of the GDS. Signals use Metal1
+to Metal5 inside the block. The abstract obstructs Metal1 to TopMetal1 over
+the whole outline, so a route of the chip may cross the block only on
+TopMetal2.
+
+3.2 Signal pins
+---------------
+
+Every signal pin is a 0.72 um by 0.20 um rectangle that ends at the outline.
+The pins of each group are given in the following table, taken from
+``edgel_linker_pins.txt``, which ``flow/lib/views.tcl`` reads from the final
+database of r13. A position is the pin centre along its edge.
+
+================================================================  =====  ======  ======================
+Pins                                                              Edge   Layer   Position (um)
+================================================================  =====  ======  ======================
+rx_clk, rx_rst_n, pixel_*                                         west   Metal3  y = 200.34 to 483.42
+core_clk                                                          east   Metal3  y = 18.90
+core_rst_n                                                        east   Metal3  y = 437.22
+vertex_*                                                          east   Metal3  y = 43.26 to 361.62
+status_overflow                                                   east   Metal3  y = 210.42
+status_config_error, status_frame_error, status_split_limited     east   Metal3  y = 1,010.10 to 1,070.58
+test_mode, scan_en, scan_in[7:0]                                  south  Metal2  x = 11.04 to 348.00
+scan_out[0], scan_out[2], scan_out[4] to scan_out[7]              south  Metal2  x = 26.40 to 508.32
+scan_out[3]                                                       south  Metal2  x = 1,942.56
+scan_out[1]                                                       south  Metal2  x = 2,614.56
+================================================================  =====  ======  ======================
+
+3.3 Supplies
+------------
+
+The supply pins are vertical TopMetal1 straps over the whole height of the
+block, 2.2 um wide, with VDD and VSS alternating 37.8 um apart. VDD has 34
+straps and VSS 35, and the pin shapes number 102 and 105 with the short
+shapes at each strap end. Nothing of the block is drawn on TopMetal2, which
+is left to the chip.
+
+3.4 Blockages
+-------------
+
+Every SRAM has its pins on its bottom edge on Metal2 and blocks Metal1 to
+Metal4 over its whole area. The Metal5 straps of the grid cross the SRAMs.
+The SRAM strips are given in the following table, taken from
+``edgel_linker_pins.txt`` (r13), with x growing east and y north.
+
+================  =========================================  ======================  ======================
+Strip             SRAMs                                      x (um)                  y (um)
+================  =========================================  ======================  ======================
+North row         M0, L, T0                                  430.50 to 2,088.42      1,123.92 to 1,315.36
+South row         M1, T1, F                                  430.50 to 2,088.42      11.34 to 202.68
+Filter island     P0, P1 over P2, P3                         160.74 to 1,013.70      401.94 to 924.66
+Splitter island   B0, B1 over B2, B3                         1,615.62 to 2,469.06    421.68 to 904.50
+================  =========================================  ======================  ======================
+
+3.5 IR drop
+-----------
+
+The specification allows a static drop of 3% per rail, fed at the block's
+pins. Sign-off of run r11 found 0.20% (2.36 mV) on VDD and 0.32% (3.82 mV) on
+VSS, at the 97.7 mW of the workload at the typical corner, with ideal
+supplies at the 102 VDD and 105 VSS pin shapes on TopMetal1. The block thus
+uses about 7% of the chip's budget on VDD and 11% on VSS. The drop of r13 had
+not been measured when this was written. r13 starts from the same routed
+database as r11 and differs from it by the ECO stage of commit b8b3428, which
+buffers the routed nets that miss a slew or load limit.
+
+4 Clocks
+========
+
+The insertion delay of each clock is measured from an ideal edge at its
+clock pin to the register and SRAM clock pins, at each corner in a session of
+its own, with propagated clocks, the extracted SPEF of that corner and no
+derate. It is given in the following table, which ``scripts/clock_report.py``
+of commit c495c06 wrote from the views of run r13 (commit b8b3428). Skew is
+the largest minus the smallest insertion delay of the group.
+
+=========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
+Clock      Corner  Registers  Min      Max      Mean     Skew     SRAM min  SRAM max  Skew with
+                              (ns)     (ns)     (ns)     (ns)     (ns)      (ns)      SRAMs (ns)
+=========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
+core_clk   slow    7,249      2.308    3.052    2.779    0.744    2.061     2.271     0.991
+core_clk   typ     7,249      1.523    2.041    1.832    0.518    1.352     1.525     0.688
+core_clk   fast    7,249      1.081    1.486    1.307    0.405    0.961     1.104     0.525
+rx_clk     slow    181        0.409    0.419    0.415    0.009    -         -         0.009
+rx_clk     typ     181        0.267    0.277    0.273    0.010    -         -         0.010
+rx_clk     fast    181        0.186    0.197    0.193    0.011    -         -         0.011
+=========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
+
+All 14 SRAM clock pins are on core_clk and are balanced about 0.5 ns ahead of
+the registers, which gives the reads time (datasheet, section 7.1). The
+largest register insertion delay of each corner equals the clock tree path
+that the timing model of that corner holds for core_clk. When the block is
+timed with its own SDC, the ``sg13g2_buf_4`` on each clock port adds about
+0.23 ns at slow to every arrival of core_clk (a trial of the same script on
+r13 with that driver kept).
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. Every budget
+counts from the mean clock arrival at the block's registers. The budgets are
+given in the following table, from the constraints of each mode. A maximum
+input delay is the latest time after the clock edge at which an input
+arrives, and a maximum output delay is the time before the next edge by which
+an output must be valid. Every minimum delay is 0.
+
+==========================================  ========  ===================  ===================
+Ports                                       Clock     func max (ns)        shift max (ns)
+==========================================  ========  ===================  ===================
+pixel_*                                     rx_clk    4.5 in               20.0 in
+scan_in[0]                                  rx_clk    5.0 in               20.0 in
+scan_out[0]                                 rx_clk    5.0 out              20.0 out
+scan_in[7:1]                                core_clk  4.237 in             20.0 in
+scan_out[7:1]                               core_clk  4.237 out            20.0 out
+vertex_tdata, vertex_tvalid, vertex_tlast   core_clk  3.8 out              20.0 out
+status_*                                    core_clk  4.6 out              20.0 out
+test_mode, scan_en                          both      held at 0            held at 1
+rx_rst_n                                    rx_clk    none, see below      20.0 in
+core_rst_n                                  core_clk  none, see below      20.0 in
+==========================================  ========  ===================  ===================
+
+In ``shift`` both clocks run at 40 ns. Outside ``shift`` the reset ports have
+no budget, and their paths to the reset synchronizers are bounded by 8.0 ns
+inside the block, which no timing model can hold. The chip must keep the
+reset nets within that bound from their own synchronizers, or time the block
+flat with its netlist and SPEF.
+
+5.2 Budgets at the top
+----------------------
+
+A top level that uses the timing models times the block from its clock pins.
+There an input budget becomes the budget plus the clock arrival at the SDC's
+reference register, and an output budget becomes the budget less that
+arrival. The reference registers of r13 are
+``g_bank[0].u_sram.read_issued$_DFF_P_`` for core_clk and
+``u_cdc.entry[9][6]$_DFFE_PP_`` for rx_clk. Their arrivals are given in the
+following table beside the mean of section 4. They were measured by
+``scripts/check_views.py`` in the flat sessions of section 5.3, from an ideal
+clock pin and without derate.
+
+==========  ======  ==============  =========================
+Clock       Corner  Mean (ns)       Reference register (ns)
+==========  ======  ==============  =========================
+core_clk    slow    2.779           2.763
+core_clk    typ     1.832           1.815
+core_clk    fast    1.307           1.291
+rx_clk      slow    0.415           0.415
+rx_clk      typ     0.273           0.272
+rx_clk      fast    0.193           0.193
+==========  ======  ==============  =========================
+
+A later database may take other reference registers, and the table must then
+be read again from the SDC and the read-back.
+
+5.3 Read-back
+-------------
+
+``make check-views`` times every mode and corner twice, each in a session of
+its own. The first session reads the netlist, the SPEF and the SDC with the
+cell and SRAM Liberty. The second reads a wrapper netlist that instantiates
+the block, with the block's timing model beside the cell and SRAM Liberty, and
+the SDC's port constraints moved to the top as in section 5.2. Exceptions on
+pins inside the block, the derate and the driver on the clock ports are left
+out of both, and every port slack of the wrapper must lie within 0.05 ns of
+the flat one. The results are given in the following table, from
+``scripts/check_views.py`` on the views of r13.
+
+======  ======  ===============  ================  ========  ===================================  ======
+Mode    Corner  Inputs, setup    Outputs, late     Slacks    Largest difference (ns)              Result
+                and hold         and early
+======  ======  ===============  ================  ========  ===================================  ======
+func    slow    19               45                128       +0.033, pixel_tdata[5] setup         pass
+func    typ     19               45                128       +0.015, pixel_tdata[5] setup         pass
+func    fast    19               45                128       -0.007, scan_out[3] hold             pass
+shift   slow    21               45                132       +0.062, core_rst_n setup             fail
+shift   typ     21               45                132       +0.015, pixel_tdata[5] setup         pass
+shift   fast    21               45                132       -0.007, scan_out[3] hold             pass
+======  ======  ===============  ================  ========  ===================================  ======
+
+The difference is the top's slack less the flat one. In ``func`` the inputs
+are pixel_* and scan_in, and the outputs vertex_*, status_* and scan_out.
+vertex_tdata[15] is tied and has no arc, and test_mode and scan_en are held
+by case analysis. In ``shift`` the two reset ports are timed inputs as well,
+while in ``func`` they have no port delay and are bounded inside the block
+only. The one miss is core_rst_n in ``shift`` at slow. Its pin loads the port
+driver with 0.213 pF, which the model takes as one lumped load, and its
+recovery and removal values are scalars taken at an ideal port edge. The
+model is 0.062 ns optimistic for recovery, against a slack of 11.6 ns, and
+0.059 ns pessimistic for removal, against 0.81 ns.
+
+The models hold no derate. With the SDC's 5% derate the flat slacks at the
+ports are lower than without it by up to 0.35 ns in ``func`` (scan_in[7] at
+slow) and 0.67 ns in ``shift`` (core_rst_n at slow). A chip's derate reaches
+the model's clock-to-output arcs but not the block's paths behind its setup
+and hold values, so a top level that uses the models must keep that margin
+at the block's inputs or time the block flat.
+
+6 Resets
+========
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain, which test_mode bypasses. The reset sequence,
+the minimum length of each reset and the beats discarded after a release are
+specified in the Edgel linker interface, section 6, which the chip must
+follow. In ``shift`` the reset ports are timed as clocked inputs (section 5.1).
+
+7 Test
+======
+
+The block has full scan with mux-D flops in eight chains. In ``shift``
+test_mode and scan_en are 1 and both clocks run at 40 ns, and in ``func``
+both are 0. The chains are given in the following table, from
+``edgel_linker_scan.txt``, which ``scripts/views.py`` traced through the
+netlist of r13. The chains hold all 7,430 scan flops, and no chain inverts
+its data.
+
+=====  ===========  ============  ========  ======
+Chain  Scan input   Scan output   Clock     Flops
+=====  ===========  ============  ========  ======
+0      scan_in[0]   scan_out[0]   rx_clk    181
+1      scan_in[1]   scan_out[1]   core_clk  1,036
+2      scan_in[2]   scan_out[2]   core_clk  1,036
+3      scan_in[3]   scan_out[3]   core_clk  1,036
+4      scan_in[4]   scan_out[4]   core_clk  1,036
+5      scan_in[5]   scan_out[5]   core_clk  1,036
+6      scan_in[6]   scan_out[6]   core_clk  1,036
+7      scan_in[7]   scan_out[7]   core_clk  1,033
+=====  ===========  ============  ========  ======
+
+8 Differences between the revisions
+===================================
+
+The minimum-length revision adds a 5-bit field in configuration byte B9,
+bits 4:0, which sets the minimum segment length that the splitter accepts
+without a split (datasheet, section 11). The change adds about 30 flops,
+which join existing clock tree leaves and an existing core_clk scan chain.
+The SRAMs, ports, pins, clock tree and power grid stay as they are in the
+base revision, so sections 3 and 6 hold for both.
+
+The figures of the revision are to be filled from its own run with the same
+scripts, and none of them has been measured yet. The base figures are given
+beside them in the following table.
+
+=====================================  =======================  ====================
+Figure                                 Base (r13)               Minimum length
+=====================================  =======================  ====================
+Scan flops                             7,430                    not yet measured
+Longest core_clk chain                 1,036                    not yet measured
+core_clk insertion delay, slow, max    3.052 ns                 not yet measured
+core_clk register skew, slow           0.744 ns                 not yet measured
+Static drop, VDD and VSS               0.20%, 0.32% (r11)       not yet measured
+=====================================  =======================  ====================
