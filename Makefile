@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
 .PHONY: all cases bench assert-bench function synth floorplan place cts route eco finish check-floorplan \
-        check-clock-tree scan-shift views eco-synth reset-xcheck early signoff ci ci-steps clean
+        check-clock-tree scan-shift views eco-synth eco-revision reset-xcheck early signoff ci ci-steps clean
 
 all: finish
 
@@ -62,7 +62,8 @@ check-views:
 # Minimum length revision
 # ============================================================================
 
-# The revision is synthesized from the patched RTL in a results folder of its own
+# The revision is synthesized from the patched RTL and built by an ECO on the
+# base's final database, in a results folder of its own
 ECO_WORK    = $(WORK_HOME)/eco
 ECO_VARIANT = min_length
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/edgel_linker/$(ECO_VARIANT)
@@ -71,6 +72,16 @@ ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORE
 eco-synth:
 	test -n "$(wildcard $(ECO_WORK)/rtl/*.sv)" || { echo "eco-synth: no patched RTL in $(ECO_WORK)/rtl"; exit 1; }
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO_WORK)/rtl/*.sv))" do-yosys-canonicalize do-yosys
+
+# The ECO starts from a copy of the base's final database, and the flow's
+# finishing steps then run on the revision's folder
+eco-revision: finish
+	test -f $(ECO_RESULTS)/1_2_yosys.v || { echo "eco-revision: run make eco-rtl eco-synth first"; exit 1; }
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_3_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length.tcl RUN_LOG_NAME_STEM=5_5_min_length \
+	  ECO_BASE_RESULTS=$(abspath $(RESULTS))
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish do-gds
 
 # ============================================================================
 # Verification

@@ -1,0 +1,652 @@
+# ----------------------------------------------------------------------------
+# eco_min_length.tcl
+# Minimum length revision on the base's routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/leaf_groups.tcl
+source flow/lib/corner_spef.tcl
+
+set base_results $::env(ECO_BASE_RESULTS)
+foreach path [list $base_results/1_2_yosys.v $::env(RESULTS_DIR)/1_2_yosys.v $::env(RESULTS_DIR)/5_3_base.odb] {
+  if {![file exists $path]} {
+    error "ECO min length: missing $path"
+  }
+}
+
+# The base's final database, copied here by make, timed at every corner that
+# sign-off times
+set ::env(CORNERS) {slow typ fast}
+load_design 5_3_base.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Logic difference
+# ============================================================================
+
+set layout_netlist $::env(RESULTS_DIR)/5_5_min_length_base.v
+set edit           $::env(RESULTS_DIR)/5_5_min_length_edit.tcl
+write_verilog -remove_cells [find_physical_only_masters] $layout_netlist
+exec python3 scripts/eco_min_length.py --base $base_results/1_2_yosys.v \
+  --revision $::env(RESULTS_DIR)/1_2_yosys.v --layout $layout_netlist \
+  --liberty {*}$::env(LIB_FILES) --out $edit >@ stdout 2>@ stderr
+source $edit
+
+# ============================================================================
+# Netlist edit
+# ============================================================================
+
+remove_fillers
+global_route -start_incremental
+
+# State before the edit, to find the cells that legalization moves
+set inst_state [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+
+proc plain {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+proc net_named {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc leaf_group {name} {
+  dict for {group patterns} $::leaf_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+set new_insts {}
+set clock_sources [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master_name clock pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO min length: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "ECO min length: cannot create $name"
+  }
+  foreach pin $pins {
+    lassign $pin pin_name net_name
+    [$inst findITerm $pin_name] connect [net_named $block $net_name]
+  }
+  if {$clock ne ""} {
+    dict set clock_sources $name $clock
+  }
+  lappend new_insts $inst
+}
+foreach move $eco_moves {
+  lassign $move inst_name pin_name old_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {[[$iterm getNet] getName] ne $old_name} {
+    error "ECO min length: $inst_name/$pin_name is on [[$iterm getNet] getName], not $old_name"
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
+}
+global_connect
+puts "ECO min length: [llength $new_insts] cells added, [llength $eco_moves] pins moved"
+
+# ============================================================================
+# First places
+# ============================================================================
+
+# Each new cell starts at the mean of the cells it connects to, the new ones
+# included, so that chains of new registers spread between their ends
+proc spread {insts places pinned} {
+  for {set pass 0} {$pass < 30} {incr pass} {
+    foreach inst $insts {
+      if {[dict exists $pinned [$inst getName]]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 20} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {[dict exists $places [$other_inst getName]]} {
+            lassign [dict get $places [$other_inst getName]] x y
+          } else {
+            lassign [$other_inst getLocation] x y
+          }
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found x y
+          if {$found} {
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+          }
+        }
+      }
+      if {$count > 0} {
+        dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+  return $places
+}
+
+set places [dict create]
+set box [$block getCoreArea]
+foreach inst $new_insts {
+  dict set places [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set places [spread $new_insts $places {}]
+
+# A segment flop sits in the loop, so it starts among the existing cells
+# that its output reaches, through new cells if need be
+foreach inst $new_insts {
+  if {[leaf_group [$inst getName]] ne "segment"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set pending [list [[$inst findITerm Q] getNet]]
+  for {set hop 0} {$hop < 3 && $count == 0} {incr hop} {
+    set following {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || $load eq $inst} {
+          continue
+        }
+        if {[dict exists $places [$load getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend following [$output getNet]
+            }
+          }
+        } else {
+          lassign [$load getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    set pending $following
+  }
+  if {$count > 0} {
+    dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
+
+proc distance {place inst} {
+  lassign $place x y
+  lassign [$inst getLocation] other_x other_y
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+# The tree's source of a clock net: a clock gate, or the clock port
+proc clock_root {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return [plain [$driver getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Named leaves and gate leaves with their output nets and the roots they
+# hang on. A gate that also drives tree buffers is no leaf.
+set leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clk_leaf_* $name]} {
+    lappend leaves [list $inst [[$inst findITerm X] getNet] [clock_root [[$inst findITerm A] getNet]]]
+  } elseif {[plain $name] in $gate_leaves} {
+    set net [[$inst findITerm GCLK] getNet]
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        incr branches
+      }
+    }
+    if {$branches == 0} {
+      lappend leaves [list $inst $net [plain $name]]
+    }
+  }
+}
+
+# Each flop takes the nearest leaf with a free slot under the clock source
+# that synthesis gave it. The config group's leaves under core_clk hold too
+# few free slots for the chainer's and splitter's copies, so a leaf of
+# another group counts too, 200 um further away. A settings flop is then
+# placed beside its leaf, since its data changes only between frames and
+# its clock edge matters more than its wires. The segment flops stay where
+# their logic puts them.
+set group_penalty [ord::microns_to_dbu 200]
+set clock_order {}
+foreach inst $new_insts {
+  if {[dict exists $clock_sources [$inst getName]]} {
+    lappend clock_order [list [expr {[leaf_group [$inst getName]] eq "segment" ? 0 : 1}] $inst]
+  }
+}
+set pinned [dict create]
+foreach inst $new_insts {
+  if {[leaf_group [$inst getName]] eq "segment"} {
+    dict set pinned [$inst getName] 1
+  }
+}
+foreach entry [lsort -integer -index 0 $clock_order] {
+  set inst  [lindex $entry 1]
+  set name  [$inst getName]
+  set group [leaf_group $name]
+  set source [dict get $clock_sources $name]
+  set place  [dict get $places $name]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst net root
+    if {$root ne $source || [input_count $net] >= $leaf_limit} {
+      continue
+    }
+    set leaf_name [$leaf_inst getName]
+    set gap [distance $place $leaf_inst]
+    if {$group ne "" && ![string match clk_leaf_${group}_* $leaf_name] && [plain $leaf_name] ni $gate_leaves} {
+      incr gap $group_penalty
+    }
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $leaf_inst $net]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO min length: no leaf under $source has a free slot for $name"
+  }
+  lassign $best gap leaf_inst net
+  [$inst findITerm CLK] connect $net
+  if {$group eq "config"} {
+    dict set places $name [$leaf_inst getLocation]
+    dict set pinned $name 1
+  }
+  puts [format "ECO min length clock: %-52s %-8s %-26s %4.0f um from its first place" [plain $name] $group \
+          [$leaf_inst getName] [ord::dbu_to_microns [distance $place $leaf_inst]]]
+}
+set places [spread $new_insts $places $pinned]
+
+# A function that exists on several nets, a buffer tree's branches, is taken
+# from the branch whose driver is nearest and has room under the kit's fanout
+# limit of 8
+set kit_fanout 8
+set retaken 0
+foreach inst $new_insts {
+  set place [dict get $places [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $eco_equal_nets [$net getName]]} {
+      continue
+    }
+    set best ""
+    foreach name [dict get $eco_equal_nets [$net getName]] {
+      set other [$block findNet $name]
+      set driver [net_driver $other]
+      if {$driver eq "NULL" || [input_count $other] >= $kit_fanout} {
+        continue
+      }
+      set gap [distance $place $driver]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $other]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne $net} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr retaken
+    }
+  }
+}
+puts "ECO min length: $retaken inputs taken from a nearer branch of the same function"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The new flops join core_clk chains at their ends, ahead of the scan_out
+# buffer, so that the database's chain records can take them in order. Each
+# module's flops go to the chain whose end is nearest to them.
+set scan_flops {}
+foreach inst $new_insts {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+
+# Scan enable from the nearest scan flop's branch with room
+foreach inst $scan_flops {
+  set place [dict get $places [$inst getName]]
+  set best ""
+  foreach other [$block getInsts] {
+    set other_sce [$other findITerm SCE]
+    if {$other eq $inst || $other_sce eq "NULL" || [$other_sce getNet] eq "NULL"
+        || [string match sg13g2_slgcp* [[$other getMaster] getName]]} {
+      continue
+    }
+    set net [$other_sce getNet]
+    if {[input_count $net] >= $kit_fanout} {
+      continue
+    }
+    set gap [distance $place $other]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO min length: no scan enable branch with room for [$inst getName]"
+  }
+  [$inst findITerm SCE] connect [lindex $best 1]
+}
+
+# Chain ends: the flop whose output feeds the scan_out buffer of each core_clk chain
+set core_flops [dict create]
+foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+  dict set core_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+set chain_ends {}
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  set buffer [net_driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "ECO min length: scan_out\[$index\] is not driven by a buffer"
+  }
+  set buffer_input [$buffer findITerm A]
+  set last [net_driver [$buffer_input getNet]]
+  if {![dict exists $core_flops [$last getName]]} {
+    continue
+  }
+  lappend chain_ends [list $index $last $buffer_input]
+}
+
+set groups [dict create]
+foreach inst $scan_flops {
+  dict lappend groups [lindex [split [plain [$inst getName]] .] 0] $inst
+}
+set used_chains {}
+set chain_members [dict create]
+dict for {module flops} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lassign [dict get $places [$inst getName]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  set best ""
+  foreach end $chain_ends {
+    lassign $end index last buffer_input
+    if {$index in $used_chains} {
+      continue
+    }
+    set gap [expr {[distance $centre $last] + [distance $centre [$buffer_input getInst]]}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $end]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO min length: no core_clk chain left for the $module flops"
+  }
+  lassign [lindex $best 1] index last buffer_input
+  lappend used_chains $index
+
+  # Nearest neighbour order from the chain's last flop
+  set order {}
+  set here [$last getLocation]
+  set left $flops
+  while {[llength $left] > 0} {
+    set best_flop ""
+    foreach inst $left {
+      lassign [dict get $places [$inst getName]] x y
+      set gap [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$best_flop eq "" || $gap < [lindex $best_flop 0]} {
+        set best_flop [list $gap $inst]
+      }
+    }
+    set inst [lindex $best_flop 1]
+    lappend order $inst
+    set here [dict get $places [$inst getName]]
+    set left [lsearch -all -inline -not -exact $left $inst]
+  }
+
+  # last -> new flops -> scan_out buffer
+  set previous_net [[$last findITerm Q] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous_net
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net eq "NULL"} {
+      set q_net [odb::dbNet_create $block "[plain [$inst getName]]_scan"]
+      [$inst findITerm Q] connect $q_net
+    }
+    set previous_net $q_net
+  }
+  $buffer_input disconnect
+  $buffer_input connect $previous_net
+  dict set chain_members $index [list $last $order]
+  puts "ECO min length scan: [llength $order] $module flops join chain $index after [plain [$last getName]]"
+}
+
+# Chain records: the new flops follow the old end in its record
+set dft [$block getDft]
+dict for {index members} $chain_members {
+  lassign $members last order
+  set placed 0
+  foreach chain [$dft getScanChains] {
+    foreach partition [$chain getScanPartitions] {
+      foreach scan_list [$partition getScanLists] {
+        set records [$scan_list getScanInsts]
+        set names [lmap record $records {[$record getInst] getName}]
+        set position [lsearch -exact $names [$last getName]]
+        if {$position < 0} {
+          continue
+        }
+        # The records list each chain from its scan_out end in this database,
+        # and a trial of insertAtFront ended the session, so the new flops are appended
+        if {$position != [llength $names] - 1} {
+          puts "ECO min length scan: record of [$chain getName] holds [plain [$last getName]] at\
+                [expr {$position + 1}] of [llength $names]; its new flops are appended after the record's last"
+        }
+        foreach inst $order {
+          odb::dbScanList_add $scan_list $inst
+        }
+        set placed 1
+      }
+    }
+  }
+  if {!$placed} {
+    error "ECO min length: no chain record holds [plain [$last getName]]"
+  }
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Only the new cells move; the others are locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_state [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  lassign [$inst getLocation] final_x final_y
+  set moved [expr {max($moved, abs($x - $final_x) + abs($y - $final_y))}]
+}
+puts [format "ECO min length: new cells legalized at most %.1f um from their first places" [ord::dbu_to_microns $moved]]
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_state $name]
+      || [dict get $inst_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    dict set changed_insts $name 1
+  }
+}
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  foreach move $eco_moves {
+    if {[lindex $move 2] eq [$net getName]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    incr dirty
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO min length: [dict size $changed_insts] cells added or moved, $dirty nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_5_min_length_drc.rpt -verbose 1] $route_args]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_min_length_antennas.log
+if {![design_is_routed]} {
+  error "ECO min length: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Extraction changes the database in memory, so it comes after the write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_5_min_length.spef
+foreach corner $::env(CORNERS) {
+  set corner_spef [corner_spef_name $::env(RESULTS_DIR)/5_5_min_length.spef $corner]
+  write_corner_spef $::env(RESULTS_DIR)/5_5_min_length.spef $corner_spef [dict get $corner_cap_scale $corner]
+  read_spef -corner $corner $corner_spef
+}
+
+# The segment loop: B0's read registers to the chain banks' addresses, and
+# the new registers' own paths
+set b0_outputs     [get_pins -of_objects [get_cells {g_bank[0].u_sram.u_macro}] -filter "direction == output"]
+set b0_registers   [get_cells -of_objects [all_fanout -from $b0_outputs -endpoints_only -flat]]
+set bank_addresses [get_pins {g_bank[*].u_sram.u_macro/A_ADDR[*]}]
+set new_registers  [get_cells [lmap inst $scan_flops {plain [$inst getName]}]]
+report_checks -path_delay max -scenes slow -from $b0_registers -to $bank_addresses -format full_clock_expanded -digits 3
+report_checks -path_delay max -scenes slow -to $bank_addresses -format full_clock_expanded -digits 3
+report_checks -path_delay max -scenes slow -from $new_registers -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay max -scenes slow -to $new_registers -group_path_count 3 -digits 3
+report_checks -path_delay min -scenes fast -from $new_registers -group_path_count 3 -digits 3
+report_checks -path_delay min -scenes fast -to $new_registers -group_path_count 3 -digits 3
+foreach corner $::env(CORNERS) {
+  foreach path_delay {max min} {
+    puts "ECO min length $corner $path_delay:"
+    report_checks -path_delay $path_delay -scenes [list $corner] -format slack_only
+  }
+}
