@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
 .PHONY: all cases bench assert-bench function synth floorplan place cts route eco finish check-floorplan \
-        check-clock-tree scan-shift views eco-synth eco-revision reset-xcheck early signoff ci ci-steps clean
+        check-clock-tree scan-shift loop-slack views eco-synth eco-revision reset-xcheck early signoff ci ci-steps clean
 
 all: finish
 
@@ -42,6 +42,15 @@ check-clock-tree: cts
 
 scan-shift: finish
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
+
+# Slack of the segment loop at each corner, one corner a session
+loop-slack: finish
+	for corner in slow typ fast; do \
+	  FLOW_HOME=$(FLOW_HOME) LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/5_4_eco_final_$$corner.spef \
+	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_CORES) scripts/loop_slack.tcl \
+	    > $(WORK_HOME)/loop-slack-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-$$corner.log; exit 1; }; \
+	  grep '^segment loop' $(WORK_HOME)/loop-slack-$$corner.log; \
+	done
 
 # Hand-off views of whatever final database the build folder holds, so that a
 # copied or patched database is never rebuilt from the RTL first. Each timing
@@ -147,6 +156,7 @@ signoff: finish cases
 	python3 scripts/check_clock_tree.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \
 	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory loop-slack || status=1; \
 	exit $$status
 
 # ============================================================================
