@@ -28,9 +28,17 @@ r09    707c6d7   sign-off run        68,521          -1.04       -9.19     -1.67
 r10    dc90946   ECO trial           66,669          -0.76       -         +0.050    -           -      -           r10_eco_trial.rst
 r11    707c6d7   sign-off run        68,521          -0.275      -0.303    -0.0006   0           0      1,260,545   r11_eco_rc_corners_shift.rst
 r12    707c6d7   routing (rebuild)   68,521          -           -         -         0           -      -           r12_rebuild_through_route.rst
+r13    707c6d7   sign-off run        68,521          -0.360      -1.229    +0.055    0           -      -           r13_eco_long_nets.rst
+r14    707c6d7   sign-off run        68,521          -0.0098     -0.0098   +0.056    0           -      -           r14_eco_changed_net_load.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r11's timing
+A star marks a run on working files just before that commit. r13's and
+r14's timing is the sign-off command's at slow with max RC; their hold figure
+is func hold at fast, and shift hold and removal had +0.086 ns or more. Two
+readings of r11's database stand beside the runs: the correlation of
+estimated and extracted wire (r11_parasitic_correlation.rst) and the
+difference between the flow's and sign-off's IR drop
+(r11_ir_difference.rst). r11's timing
 is the sign-off command's, at slow with max RC; its hold figure is removal in
 shift at fast. r09's timing
 is the sign-off command's; its hold figure is removal in shift at slow, with
