@@ -79,8 +79,13 @@ shift fast, min RC            +7.212       +0.086       removal included
   (scripts/loop_slack.tcl).
 - lock, design, bench, placement, size, structure, antenna, grid,
   crossings, coverage, equiv, macros, parasitics, corners, exceptions,
-  constrained, clocks, sdc, gatesim, routing, power, mutants, ir, lvs and
-  rtl passed. drc had not finished when this record was written.
+  constrained, clocks, sdc, gatesim, routing, power, mutants, ir, lvs,
+  rtl, drc (after 173 minutes, at a lowered priority) and goals passed: 27
+  checks, SIGNOFF FAIL. Standard cells cover 1,262,701 um2 (86,900 placed
+  cells), power on the workload is 97.7 mW and the worst static drop is
+  0.32%.
+- The own checks of ``make signoff`` passed: floorplan and scan, clock
+  leaves, the scan shift of all eight chains and the four-state reset check.
 
 The pending rows for slew, load and removal were removed after this run
 (commit de4dea6).
