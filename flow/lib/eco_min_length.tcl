@@ -363,8 +363,7 @@ puts "ECO min length: $retaken inputs taken from a nearer branch of the same fun
 # ============================================================================
 
 # The new flops join core_clk chains at their ends, ahead of the scan_out
-# buffer, so that the database's chain records can take them in order. Each
-# module's flops go to the chain whose end is nearest to them.
+# buffer. Each module's flops go to the chain whose end is nearest to them.
 set scan_flops {}
 foreach inst $new_insts {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -484,37 +483,9 @@ dict for {module flops} $groups {
   puts "ECO min length scan: [llength $order] $module flops join chain $index after [plain [$last getName]]"
 }
 
-# Chain records: the new flops follow the old end in its record
-set dft [$block getDft]
-dict for {index members} $chain_members {
-  lassign $members last order
-  set placed 0
-  foreach chain [$dft getScanChains] {
-    foreach partition [$chain getScanPartitions] {
-      foreach scan_list [$partition getScanLists] {
-        set records [$scan_list getScanInsts]
-        set names [lmap record $records {[$record getInst] getName}]
-        set position [lsearch -exact $names [$last getName]]
-        if {$position < 0} {
-          continue
-        }
-        # The records list each chain from its scan_out end in this database,
-        # and a trial of insertAtFront ended the session, so the new flops are appended
-        if {$position != [llength $names] - 1} {
-          puts "ECO min length scan: record of [$chain getName] holds [plain [$last getName]] at\
-                [expr {$position + 1}] of [llength $names]; its new flops are appended after the record's last"
-        }
-        foreach inst $order {
-          odb::dbScanList_add $scan_list $inst
-        }
-        set placed 1
-      }
-    }
-  }
-  if {!$placed} {
-    error "ECO min length: no chain record holds [plain [$last getName]]"
-  }
-}
+# The database's chain records are left as they are. A record appended here
+# has no scan clock or access pins, which the Tcl interface cannot set
+# (setScanClock takes a string_view), and write_def then stops on it.
 
 # ============================================================================
 # Placement
@@ -634,8 +605,27 @@ foreach corner $::env(CORNERS) {
 
 # The segment loop: B0's read registers to the chain banks' addresses, and
 # the new registers' own paths
-set b0_outputs     [get_pins -of_objects [get_cells {g_bank[0].u_sram.u_macro}] -filter "direction == output"]
-set b0_registers   [get_cells -of_objects [all_fanout -from $b0_outputs -endpoints_only -flat]]
+# B0's read registers: the flops that its outputs reach directly or through
+# one 2:1 mux
+set b0_names {}
+foreach iterm [[$block findInst {g_bank\[0\].u_sram.u_macro}] getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend b0_names [plain [$inst getName]]
+    } elseif {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      foreach next [[[$inst findITerm X] getNet] getITerms] {
+        if {[[$next getInst] findITerm CLK] ne "NULL" && [$next isInputSignal]} {
+          lappend b0_names [plain [[$next getInst] getName]]
+        }
+      }
+    }
+  }
+}
+set b0_registers [get_cells [lsort -unique $b0_names]]
 set bank_addresses [get_pins {g_bank[*].u_sram.u_macro/A_ADDR[*]}]
 set new_registers  [get_cells [lmap inst $scan_flops {plain [$inst getName]}]]
 report_checks -path_delay max -scenes slow -from $b0_registers -to $bank_addresses -format full_clock_expanded -digits 3
