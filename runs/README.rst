@@ -30,6 +30,7 @@ r11    707c6d7   sign-off run        68,521          -0.275      -0.303    -0.00
 r12    707c6d7   routing (rebuild)   68,521          -           -         -         0           -      -           r12_rebuild_through_route.rst
 r13    707c6d7   sign-off run        68,521          -0.360      -1.229    +0.055    0           0      1,262,701       r13_eco_long_nets.rst
 r14    707c6d7   sign-off run        68,521          -0.0098     -0.0098   +0.056    0           -      -           r14_eco_changed_net_load.rst
+r15    bc110e5   ECO trial           -               -           -         -         -           -      -           r15_min_length_eco_trial.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r13's and
@@ -38,7 +39,9 @@ is func hold at fast, and shift hold and removal had +0.086 ns or more. Two
 readings of r11's database stand beside the runs: the correlation of
 estimated and extracted wire (r11_parasitic_correlation.rst) and the
 difference between the flow's and sign-off's IR drop
-(r11_ir_difference.rst). r11's timing
+(r11_ir_difference.rst). r15 is the minimum-length revision's ECO on a
+copy of r11's final database; its own timing session, not sign-off, gave
+-4.069 ns into the new compare register, and sign-off measured nothing. r11's timing
 is the sign-off command's, at slow with max RC; its hold figure is removal in
 shift at fast. r09's timing
 is the sign-off command's; its hold figure is removal in shift at slow, with

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. r14_min_length_eco_trial.rst
+.. r15_min_length_eco_trial.rst
 .. Minimum-length ECO trial on r11's routed database
 .. ----------------------------------------------------------------------------
 
 ==============================================
-r14 Minimum-length ECO trial on r11's database
+r15 Minimum-length ECO trial on r11's database
 ==============================================
 
 The minimum-length revision (eco/min_length.patch of bc110e5, applied with
