@@ -65,12 +65,12 @@ shift fast, min RC            +7.212       +0.086       removal included
   endpoints, from u_splitter.threshold[46] to g_table[1]'s A_MEN. The
   register's output drives 280 fF, and an o21ai_1 on the path drives
   68 fF with a 1.05 ns edge.
-- The ECO's own report on the same extracted SPEF gave +0.080 ns at slow.
-  A session that loads the slow corner alone, with either the flow's
-  written SDC or the committed one, gives -0.010 ns on this path, so the
-  difference lies in the ECO's session of three corners, and its last round
-  never saw the path. The next attempt must time the last round's result in
-  a session of one corner.
+- The ECO's own report, made in its session after the last round on the
+  same extracted SPEF, gave +0.080 ns at slow. Fresh sessions on the final
+  database give -0.010 ns on this path, with the slow corner alone or all
+  three corners loaded, and with the flow's written SDC or the committed
+  one. The difference was not found. The last round never saw the path, so
+  the next attempt must judge the ECO's result in a fresh session.
 - electrical passed every slew, load and fanout item, as in r13.
 - The segment loop had +0.083 ns of setup at slow, +3.298 ns at typical
   and +1.106 ns of hold at fast (scripts/loop_slack.tcl).
