@@ -29,7 +29,7 @@ r10    dc90946   ECO trial           66,669          -0.76       -         +0.05
 r11    707c6d7   sign-off run        68,521          -0.275      -0.303    -0.0006   0           0      1,260,545   r11_eco_rc_corners_shift.rst
 r12    707c6d7   routing (rebuild)   68,521          -           -         -         0           -      -           r12_rebuild_through_route.rst
 r13    707c6d7   sign-off run        68,521          -0.360      -1.229    +0.055    0           0      1,262,701       r13_eco_long_nets.rst
-r14    707c6d7   sign-off run        68,521          -0.0098     -0.0098   +0.056    0           -      -           r14_eco_changed_net_load.rst
+r14    707c6d7   sign-off run        68,521          -0.0098     -0.0098   +0.056    0           0      1,262,739       r14_eco_changed_net_load.rst
 r15    bc110e5   ECO trial           -               -           -         -         -           -      -           r15_min_length_eco_trial.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 

@@ -74,3 +74,18 @@ shift fast, min RC            +7.212       +0.086       removal included
 - electrical passed every slew, load and fanout item, as in r13.
 - The segment loop had +0.083 ns of setup at slow, +3.298 ns at typical
   and +1.106 ns of hold at fast (scripts/loop_slack.tcl).
+- lock, design, bench, placement, structure, size, antenna, coverage,
+  crossings, equiv, grid, parasitics, electrical, corners, macros,
+  exceptions, constrained, clocks, sdc, routing, gatesim, power, ir,
+  mutants, lvs, rtl, drc (after 148 minutes) and goals passed: 28 checks,
+  SIGNOFF FAIL on slack alone. Standard cells cover 1,262,739 um2 (86,897
+  placed cells, 68,516 logic cells), the die 3,487,415 um2, power on the
+  workload is 97.7 mW, and the static drop is 0.20% on VDD and 0.32% on VSS.
+  Eight mutants survive, the same as in r13. runs/signoff.csv holds r14's
+  row.
+- The own checks of ``make signoff`` passed: floorplan and scan, clock
+  leaves, the scan shift of all eight chains and the four-state reset check
+  with each reset alone and both together.
+- ``make views`` wrote the views of this database and ``make check-views``
+  failed on one item, the shift-mode timing model of core_rst_n at slow,
+  0.060 ns off the flat timing against a tolerance of 0.05 ns.
