@@ -52,12 +52,136 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets that this session makes or changes are timed at their half-perimeter
+# wire load, since the timer keeps no estimate beside the extraction
+set wire_cap_per_um [expr {1.73072e-4 * 1.12}]
+proc load_new_nets {block net_state} {
+  set loaded 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $net_state $name] && [dict get $net_state $name] == [llength [$net getITerms]]} {
+      # A data net of a drawn sink changed its wire all the same
+      # (the leaf's own net keeps its extraction, the longer wire)
+      set drawn 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $::moved_cells [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+          set drawn 1
+        }
+      }
+      if {!$drawn} {
+        continue
+      }
+    }
+    set box [$net getTermBBox]
+    set_load [expr {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] * $::wire_cap_per_um}] [get_nets $name]
+    incr loaded
+  }
+  puts "ECO min length repair: $loaded new or changed nets carry their half-perimeter wire load"
+}
+
+# Clock leaves with a slow edge
+# The edit hangs each new flop on the named leaf nearest its logic. In r16 to
+# r21 one such leaf was a sink buffer of the base's ECO (a buf_4 that the
+# base placed for the one register beside it), and six new flops up to
+# 300 um from it gave its net 138 fF and 155 ps at typical, over sign-off's
+# 150 ps; its edge read 255 ps at slow, where the slowest of the tree's
+# buf_16 leaves read 119 ps. A leaf whose extracted edge is slower than
+# 0.2 ns at any corner, the base ECO's bound for a clock sink, draws its
+# sinks that lie farther than 100 um toward it, to that distance. Their
+# data wires get their half-perimeter load below.
+set leaf_slew_limit 0.2
+set leaf_reach [ord::microns_to_dbu 100]
+set moved_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clk_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+  }
+  if {$worst <= $leaf_slew_limit} {
+    continue
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [$sink getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$gap <= $leaf_reach} {
+      continue
+    }
+    set scale [expr {double($leaf_reach) / $gap}]
+    $sink setLocation [expr {round($leaf_x + ($x - $leaf_x) * $scale)}] [expr {round($leaf_y + ($y - $leaf_y) * $scale)}]
+    dict set moved_cells [$sink getName] 1
+    puts [format "ECO min length repair leaf: %s (%.3f ns) draws %s from %.0f to 100 um" [$inst getName] $worst \
+            [$sink getName] [ord::dbu_to_microns $gap]]
+  }
+}
+puts "ECO min length repair: [dict size $moved_cells] sinks drawn toward slow leaves"
+load_new_nets $block $net_state
+
 # Load first: the edit's diodes count as capacitance, and sign-off of r16's
 # revision found four pins over their 300 fF limit. No buf_1, whose net is
 # timed without wire until routed: in r20 a fanout buffer of this step was a
 # buf_1, drove 153 fF once routed and cost 0.375 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Drivers over their load limit
+# repair_design here builds its buffer trees with no wire (EST-0027), and in
+# r18 to r21 it left three base nets that the edit had lengthened or loaded
+# (_167907_/Y, an inv_1 at 314 fF against its 300 fF, with place26695 and
+# place29824, two buf_1). The extracted load stands in this session, so each
+# driver over its limit takes the next drive of its function, whose limit
+# is twice as high. No cell is added.
+proc size_up_overloaded {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      dict set drivers $name 1
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "ECO min length repair: no single pin for the load miss at '$name'"
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+      error "ECO min length repair: no stronger drive of $master for [$inst getName]"
+    }
+    set stronger ""
+    foreach next {2 4 8 16} {
+      if {$next > $drive && [llength [get_lib_cells -quiet */${family}_$next]] > 0} {
+        set stronger ${family}_$next
+        break
+      }
+    }
+    if {$stronger eq ""} {
+      error "ECO min length repair: no stronger drive of $master for [$inst getName]"
+    }
+    replace_cell [get_cells [get_full_name [$pin instance]]] [lindex [get_lib_cells */$stronger] 0]
+    incr sized
+    puts "ECO min length repair load: $name ($master) becomes $stronger"
+  }
+  return $sized
+}
+puts "ECO min length repair: [size_up_overloaded] drivers over their load limit sized up"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners sized
@@ -70,23 +194,6 @@ report_corners sized
 # new nets, which get the capacitance of their half-perimeter as in eco.tcl;
 # these are local splits of a driver's loads, not detours round a row. The
 # nets that the load repair made get it too.
-set wire_cap_per_um [expr {1.73072e-4 * 1.12}]
-proc load_new_nets {block net_state} {
-  set loaded 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $net_state $name] && [dict get $net_state $name] == [llength [$net getITerms]]} {
-      continue
-    }
-    set box [$net getTermBBox]
-    set_load [expr {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] * $::wire_cap_per_um}] [get_nets $name]
-    incr loaded
-  }
-  puts "ECO min length repair: $loaded new or changed nets carry their half-perimeter wire load"
-}
 load_new_nets $block $net_state
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 load_new_nets $block $net_state
