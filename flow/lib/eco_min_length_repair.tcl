@@ -137,31 +137,66 @@ load_new_nets $block $net_state
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Drivers over their load limit
+# Drivers near their load limit
 # repair_design here builds its buffer trees with no wire (EST-0027), and in
 # r18 to r21 it left three base nets that the edit had lengthened or loaded
 # (_167907_/Y, an inv_1 at 314 fF against its 300 fF, with place26695 and
 # place29824, two buf_1). The extracted load stands in this session, so each
-# driver over its limit takes the next drive of its function, whose limit
-# is twice as high. No cell is added.
-proc size_up_overloaded {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      dict set drivers $name 1
+# driver whose load is above 95% of its Liberty limit takes the next drive
+# of its function, whose limit is twice as high. No cell is added. r22 sized
+# only the drivers over their limit, and _168058_/Y, at the limit here,
+# came to 301.4 fF once its neighbours were routed again.
+set load_limit_share 0.95
+proc liberty_load_limits {paths} {
+  set limits [dict create]
+  foreach path $paths {
+    set file [open $path]
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
     }
+    close $file
+  }
+  return $limits
+}
+proc size_up_loaded {block share} {
+  set limits [liberty_load_limits $::env(LIB_FILES)]
+  if {[dict size $limits] == 0} {
+    error "ECO min length repair: no max_capacitance in $::env(LIB_FILES)"
   }
   set sized 0
-  foreach name [dict keys $drivers] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "ECO min length repair: no single pin for the load miss at '$name'"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    set key $master/[[$driver getMTerm] getName]
+    if {![dict exists $limits $key] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    set load 0.0
+    foreach scene [sta::scenes] {
+      set load [expr {max($load, [[get_nets [$net getName]] capacitance $scene max])}]
+    }
+    if {$load <= $share * [dict get $limits $key] * 1e-12} {
+      continue
+    }
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
       error "ECO min length repair: no stronger drive of $master for [$inst getName]"
     }
@@ -175,13 +210,14 @@ proc size_up_overloaded {} {
     if {$stronger eq ""} {
       error "ECO min length repair: no stronger drive of $master for [$inst getName]"
     }
-    replace_cell [get_cells [get_full_name [$pin instance]]] [lindex [get_lib_cells */$stronger] 0]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
     incr sized
-    puts "ECO min length repair load: $name ($master) becomes $stronger"
+    puts [format "ECO min length repair load: %s (%s, %.1f fF of %.0f) becomes %s" [$driver getName /] $master \
+            [expr {$load * 1e15}] [expr {[dict get $limits $key] * 1e3}] $stronger]
   }
   return $sized
 }
-puts "ECO min length repair: [size_up_overloaded] drivers over their load limit sized up"
+puts "ECO min length repair: [size_up_loaded $block $load_limit_share] drivers near their load limit sized up"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners sized
@@ -278,6 +314,43 @@ lassign [eco_release_wires $block $state] changed dirty
 puts "ECO min length repair: $changed cells added, resized or moved, $dirty nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_repair.rpt
 eco_route 5_6_min_length_repair
+
+# Antenna misses that the rounds left
+# In r22 the rounds of eco_route put a diode on net26156 each time and left
+# the edit's or2 eco_min_length_188058/B on a Metal2 run of 240 times its
+# gate area (at most 200): the router joined the diodes to other branches of
+# the net. Each net still in miss loses its whole wire, gets its diodes
+# from its global route as the flow's routing step gives them, and is
+# routed again.
+set antenna_pass 0
+while {[check_antennas] && $antenna_pass < 2} {
+  incr antenna_pass
+  set report $::env(REPORTS_DIR)/5_6_min_length_repair_antenna_nets_$antenna_pass.log
+  check_antennas -report_file $report
+  set file [open $report]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $file
+  if {[llength $names] == 0} {
+    error "ECO min length repair: check_antennas found misses, but $report names no net"
+  }
+  puts "ECO min length repair antenna pass $antenna_pass: [join $names { }] routed again"
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  repair_antennas
+  eco_route 5_6_min_length_repair_antenna_$antenna_pass
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 
