@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================================
-r17 to r21 Repairs of the minimum length revision
+r17 to r23 Repairs of the minimum length revision
 ==================================================================
 
 r16's revision missed setup by 0.619 ns and hold by 0.0034 ns (runs/r16).
@@ -25,6 +25,11 @@ r19         e6ebcd9   as r18, with repair_timing's gate cloning allowed
 r20         1edb004   as r19, with drivers of five or more loads on a path
                       below the margin cloned by the script itself
 r21         65c2f29   as r20, with buf_1 barred before the load repair too
+r22         e81320a   as r21, with the sinks of a slow clock leaf drawn
+                      toward it and each driver over its load limit sized
+                      up
+r23         2224370   as r22, with drivers above 95% of their load limit
+                      sized up, and nets left in antenna miss routed again
 ==========  ========  =====================================================
 
 The repair's own figures at slow with max RC, from the edit's extraction,
@@ -126,3 +131,70 @@ failed on the same 3 pins as r20 (worst _167907_/Y at 314.4 fF). The checks
 that this run left out were not run on r21, and the clock pin slew of the
 seven new flops, which r21 does not change, still stands, so r21 is not
 signed off.
+
+r22
+===
+
+r22 (commit e81320a) adds two steps to r21's repair, each for a miss of
+r21's database that sign-off had named.
+
+- **Clock pin slew.** The seven pins at 155.2 ps all sat on one net, that
+  of clk_leaf_sink_eco_632424. That leaf is no leaf of the tree builder's:
+  it is a buf_4 that the base's ECO placed beside one register with a slow
+  clock edge (flow/lib/eco.tcl), and the edit took it for a named leaf and
+  hung six new flops on it, up to 300 um away. The edit's extraction gave
+  its net 138 fF and 155 ps at typical and 255 ps at slow, where the slowest
+  buf_16 leaf of the tree had 186 fF and 119 ps at slow (a probe session on
+  the edit's database, not committed). The repair now draws every sink
+  more than 100 um from a leaf whose extracted edge is over 0.2 ns toward
+  that leaf, to 100 um, and times the drawn cells' data nets at their
+  half-perimeter load. It drew five flops (from 145 to 300 um).
+- **Load.** The three pins over 300 fF are base cells, two buf_1 and an
+  inv_1, whose nets the edit had loaded or routed longer (_167907_/Y from
+  295 fF in the base to 314 fF); none carries an antenna diode, so the
+  pending row's earlier reason was wrong. repair_design had found them and
+  left them, since in this session it builds buffer trees with no wire
+  (EST-0027). Each driver over its Liberty limit now takes the next drive
+  of its function, whose limit is twice as high. Four were sized.
+
+The repair's estimate and its added cells were r21's (+0.051 ns at slow,
+7 cells). Its finished database gave, in its own sessions, +0.0145 ns of
+setup at slow and +0.0164 ns of hold at fast.
+
+``signoff run signoff/edgel_linker_eco.toml --only
+slack,clocks,electrical,antenna`` of commit e81320a then read r22's
+database.
+
+=====================  =====================================================
+Check                  Result
+=====================  =====================================================
+slack                  passed on all 42 items: setup +0.0145 ns at func
+                       slow, hold +0.0559 ns at func fast
+clocks                 passed every item; the pending row of the clock pin
+                       slew was reported as to be removed, since nothing
+                       fails under it any more
+electrical             failed on one pin, _168058_/Y at 301.4 fF (at most
+                       300): an inv_1 at the limit in the repair session,
+                       whose net was routed again beside the sized cells
+antenna                failed on one net: net26156 at
+                       eco_min_length_188058/B, the edit's or2, on Metal2 at
+                       a ratio of 240.9 (at most 200)
+=====================  =====================================================
+
+The antenna miss came from the repair's routing. eco_route's three antenna
+rounds each reported a diode placed for net26156, yet the net kept the
+edit's three diodes and its gate pin's Metal2 run stayed in miss: the router
+joined the diodes to other branches of the net. In r21 the same net had
+been cleared by a fourth diode. r23 takes both misses up.
+
+r23
+===
+
+r23 (commit 2224370) changes r22's two new steps.
+
+- Each driver whose extracted load is above 95% of its Liberty limit at
+  any corner is sized up, not only those over it. In r22 the margin between
+  the repair session's load and the routed one was 1.3 fF on _168058_/Y.
+- A net that eco_route's antenna rounds leave in miss loses its whole
+  wire, takes the diodes that repair_antennas gives it from its global
+  route, as in the flow's routing step, and is routed again, at most twice.
