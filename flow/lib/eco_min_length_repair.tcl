@@ -317,39 +317,61 @@ eco_route 5_6_min_length_repair
 
 # Antenna misses that the rounds left
 # In r22 the rounds of eco_route put a diode on net26156 each time and left
-# the edit's or2 eco_min_length_188058/B on a Metal2 run of 240 times its
+# the edit's or2 eco_min_length_188058/B on a Metal2 run of 240.9 times its
 # gate area (at most 200): the router joined the diodes to other branches of
-# the net. Each net still in miss loses its whole wire, gets its diodes
-# from its global route as the flow's routing step gives them, and is
-# routed again.
-set antenna_pass 0
-while {[check_antennas] && $antenna_pass < 2} {
-  incr antenna_pass
-  set report $::env(REPORTS_DIR)/5_6_min_length_repair_antenna_nets_$antenna_pass.log
-  check_antennas -report_file $report
+# the net. In r23 the net's whole wire was routed again with the diodes of
+# its global route (repair_antennas found no miss there), and the router
+# drew the same run. Each gate pin still in miss now gets a buf_4 beside it,
+# which drives that pin alone: the run then ends on the buffer's input,
+# whose gate of 0.3146 um2 against the or2's 0.1807 takes the ratio to
+# about 138.
+proc antenna_miss_pins {report} {
   set file [open $report]
-  set names {}
+  set pin ""
+  set pins [dict create]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      lappend names $name
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "ECO min length repair: $report has a miss before any pin"
+      }
+      dict set pins $pin 1
     }
   }
   close $file
-  if {[llength $names] == 0} {
-    error "ECO min length repair: check_antennas found misses, but $report names no net"
+  return [dict keys $pins]
+}
+if {[check_antennas]} {
+  set report $::env(REPORTS_DIR)/5_6_min_length_repair_antenna_pins.log
+  check_antennas -report_file $report
+  set pins [antenna_miss_pins $report]
+  if {[llength $pins] == 0} {
+    error "ECO min length repair: check_antennas found misses, but $report names no pin in miss"
   }
-  puts "ECO min length repair antenna pass $antenna_pass: [join $names { }] routed again"
   remove_fillers
   global_route -start_incremental
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set antenna_state [eco_inst_state $block]
+  set antenna_buffers 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "ECO min length repair: no location for $name"
     }
+    incr antenna_buffers
+    set buffer "eco_min_length_antenna_$antenna_buffers"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "ECO min length repair antenna: $name gets $buffer"
   }
+  load_new_nets $block $net_state
+  report_corners antenna
+  eco_legalize $block $antenna_state
+  lassign [eco_release_wires $block $antenna_state] changed dirty
+  puts "ECO min length repair antenna: $changed cells added or moved, $dirty nets to route again"
   global_route -end_incremental
-  repair_antennas
-  eco_route 5_6_min_length_repair_antenna_$antenna_pass
+  eco_route 5_6_min_length_repair_antenna
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb
