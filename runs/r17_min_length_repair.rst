@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================================
-r17 to r23 Repairs of the minimum length revision
+r17 to r24 Repairs of the minimum length revision
 ==================================================================
 
 r16's revision missed setup by 0.619 ns and hold by 0.0034 ns (runs/r16).
@@ -30,6 +30,8 @@ r22         e81320a   as r21, with the sinks of a slow clock leaf drawn
                       up
 r23         2224370   as r22, with drivers above 95% of their load limit
                       sized up, and nets left in antenna miss routed again
+r24         5dcd2ac   as r23, with a buf_4 beside each gate pin left in
+                      antenna miss in place of the second routing
 ==========  ========  =====================================================
 
 The repair's own figures at slow with max RC, from the edit's extraction,
@@ -198,3 +200,96 @@ r23 (commit 2224370) changes r22's two new steps.
 - A net that eco_route's antenna rounds leave in miss loses its whole
   wire, takes the diodes that repair_antennas gives it from its global
   route, as in the flow's routing step, and is routed again, at most twice.
+
+r23 sized 11 drivers, from 286.8 to 314.4 fF of their 300 fF: six inv_1,
+three buf_1 and two sdfrbpq_1 (among them _168058_/Y at 300.1 fF), and drew
+the same five flops as r22. Its estimate before routing was r22's. eco_route's
+antenna rounds then left net26156 in miss as in r22, and the first
+antenna pass routed the net's whole wire again: repair_antennas found no
+miss on its global route, and the router drew the same Metal2 run to the
+or2's pin (the miss stood after the pass). r23 was stopped in its second
+pass, before any extraction, so it has no figures of its own.
+
+r24
+===
+
+r24 (commit 5dcd2ac) is r23 with the second routing replaced. A gate pin
+that eco_route's rounds leave in miss gets a buf_4 beside it, which drives
+that pin alone; the Metal2 run then ends on the buffer's input, whose gate
+of 0.3146 um2 against the or2's 0.1807 um2 takes the ratio from 240.9 to
+about 138.
+
+Its repair sized the same 11 drivers as r23, and eco_route's rounds left
+net26156 in miss as before; the new step put eco_min_length_antenna_1
+beside eco_min_length_188058/B, and the routing after it found no antenna
+miss. The estimate after the step stayed at +0.051 ns at slow. The finished
+database, timed one corner a session, gave the figures of the following
+table (ns), with the segment loop from scripts/loop_slack.tcl.
+
+==========  ==========  ==========  ============  ===========
+Corner      Setup WNS   Hold WNS    Loop setup    Loop hold
+==========  ==========  ==========  ============  ===========
+slow        -0.0542     +0.1232     +0.284        +3.151
+typical     +2.6426     +0.0897     -             -
+fast        +3.0755     +0.0163     +5.025        +1.113
+==========  ==========  ==========  ============  ===========
+
+``signoff run signoff/edgel_linker_eco.toml --only
+slack,clocks,electrical,antenna,bench,goals,frozen`` of commit 5dcd2ac then
+read r24's database.
+
+=====================  =====================================================
+Check                  Result
+=====================  =====================================================
+antenna                passed
+electrical             every measured item passed; the check failed only on
+                       the pending row of the load miss, which nothing
+                       fails under any more
+clocks                 passed
+frozen                 passed
+slack                  failed: setup at func slow -0.054 ns on one endpoint,
+                       u_splitter.buffer to g_bank[2].u_sram.u_macro/A_MEN;
+                       hold passed (+0.056 ns at func fast)
+bench, goals           not measured: the run was started in a checkout whose
+                       cases had not been generated (``make cases``), so
+                       every bench run stopped on a missing case file and
+                       goals had no bench or die figure. This was the
+                       command line's fault, not the design's.
+=====================  =====================================================
+
+The new miss is a base net that the repair did not touch. On the path,
+place27312 (a buf_1 of the base) drives net27304 over 600 um to two loads;
+its pins are the same in r22 and r24, but the detailed router, rerouting
+its neighbours, gave it a longer route: 95 fF and 0.488 ns in r22, 124 fF
+and 0.591 ns in r24 (slow, max RC, read in a probe session of each final
+database, not committed). That took the path from inside the margin to
+-0.054 ns. The repair's own estimate cannot see such a change, since it
+comes after the repair. A last sizing pass in a fresh session on the final
+extraction, as the base's eco_final stage does, is the next step; it was not
+run in this session.
+
+Results by run
+==============
+
+==========  =========  ==========  ==========  ===========  ==========
+Run         Setup      Clock pin   Load        Antenna      Sign-off
+            func slow  slew, typ   (300 fF)                 checks run
+==========  =========  ==========  ==========  ===========  ==========
+r20         -0.375     155.2 ps    3 pins      passed       10
+r21         +0.012     not run     3 pins      not run      4
+r22         +0.0145    130.4 ps    1 pin       1 net        all
+r24         -0.054     passed      passed      passed       7
+==========  =========  ==========  ==========  ===========  ==========
+
+r22's whole sign-off (``make signoff-eco SIGNOFF_RECORD=--record`` of
+commit e81320a, with NUM_JOBS=5) passed 27 checks, drc, lvs, equiv, gatesim,
+rtl, mutants, routing, power, ir, frozen, slack and both ECO goals among
+them: cells_added 144, cells_moved 44, cells_resized 74, setup +0.0145 ns at
+func slow, hold +0.0559 ns at func fast, clock pin slew 130.4 ps at most,
+static drop 0.317% (3.80 mV), power 98.1 mW. It failed antenna (net26156),
+load (_168058_/Y at 301.4 fF) and the clocks check's pending row of the
+clock pin slew, under which nothing failed any more. Its own checks passed:
+the clock leaf check (264 named leaves with 1 to 8 sinks), the scan shift of
+all eight chains, and the segment loop at +0.325 ns of setup at slow and
++1.104 ns of hold at fast. Its row of runs/signoff.csv was written in that
+run's checkout and is not committed, since the run failed.
