@@ -100,13 +100,19 @@ Base, run r16 (sign-off run)        slow       +0.121       +3.116
 Base, run r16 (sign-off run)        fast       +5.159       +1.106
 Revision, run r20                   slow       +0.327       +3.138
 Revision, run r20                   fast       +5.041       +1.108
+Revision, run r22 (sign-off run)    slow       +0.325       +3.124
+Revision, run r22 (sign-off run)    fast       +5.047       +1.104
+Revision, run r24                   slow       +0.284       +3.151
+Revision, run r24                   fast       +5.025       +1.113
 ==================================  =========  ===========  ===========
 
 The revision's edit alone (run r16's edit, before its repair) gave -0.124 ns
 at slow from g_bank[0].u_sram.dout[1], in the edit's own timing sessions. The
 repair of run r20 resized cells of the loop, which is why its figure lies
-above the base's. Run r20 is not signed off: other paths of the revision
-miss setup (runs/r17_min_length_repair.rst).
+above the base's; runs r22 and r24 repeat that repair. No revision run is
+signed off: r22 failed on one antenna net and one pin's load, and r24, which
+the committed flow builds, misses setup on another path by 0.054 ns
+(runs/r17_min_length_repair.rst).
 
 5 Runs
 ======

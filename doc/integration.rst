@@ -338,20 +338,24 @@ removes. They join named clock tree leaves and three core_clk scan chains
 between neighbouring flops. The SRAMs, ports, pins, clock tree and power grid
 stay as they are in the base revision, so sections 3 and 6 hold for both.
 
-The revision is not signed off. Its figures below are from run r20, the
-repaired revision, and a dash marks one that was not measured.
+The revision is not signed off. Its figures below are from run r22, whose
+database the whole sign-off command read (it failed on one antenna net and
+one pin at 301.4 fF; runs/r17_min_length_repair.rst). The committed flow
+builds run r24, which clears those two and misses setup at func slow by
+0.054 ns. Clock figures are from ``make views-eco`` on r22's database
+(scripts/clock_report.py).
 
 =====================================  =======================  ====================
-Figure                                 Base (r16)               Minimum length (r20)
+Figure                                 Base (r16)               Minimum length (r22)
 =====================================  =======================  ====================
 Cells added against the base           -                        144 (at most 150)
-Start cells moved                      -                        42 (at most 300)
+Start cells moved                      -                        44 (at most 300)
 Scan flops                             7,430                    7,468
-Setup at func slow, max RC             +0.054 ns                -0.375 ns
+Setup at func slow, max RC             +0.054 ns                +0.0145 ns
 Hold at func fast, min RC              +0.056 ns                +0.056 ns
-Segment loop setup at slow             +0.121 ns                +0.327 ns
-Largest clock pin slew, typical        38.7 ps                  155.2 ps
-core_clk insertion delay, slow, max    3.052 ns                 -
-core_clk register skew, slow           0.745 ns                 -
-Static drop, VDD and VSS               0.197%, 0.316%           -
+Segment loop setup at slow             +0.121 ns                +0.325 ns
+Largest clock pin slew, typical        38.7 ps                  130.4 ps
+core_clk insertion delay, slow, max    3.052 ns                 3.071 ns
+core_clk register skew, slow           0.745 ns                 0.761 ns
+Static drop, VDD and VSS               0.197%, 0.316%           0.317% (worst rail) 
 =====================================  =======================  ====================
