@@ -108,11 +108,13 @@ eco-synth:
 
 # The ECO starts from a copy of the base's final database. The edit's result
 # is kept as 5_5_edit.odb with its extraction, and a repair with those wires
-# makes 5_route.odb, which the flow's finishing steps read. The revision's
+# makes 5_route.odb, kept as 5_6_repair.odb; a last sizing step on the
+# repair's own extraction makes 5_route.odb again, which the flow's finishing
+# steps read. The revision's
 # timing is read one corner a session.
 ECO_EDIT_DIGEST = cat $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/1_2_yosys.v $(ECO_INPUTS) \
                   | sha256sum | cut -d' ' -f1
-ECO_REPAIR_INPUTS = flow/lib/eco_min_length_repair.tcl flow/lib/eco_reroute.tcl
+ECO_REPAIR_INPUTS = flow/lib/eco_min_length_repair.tcl flow/lib/eco_min_length_final.tcl flow/lib/eco_reroute.tcl
 
 eco-revision: finish eco-synth
 	@digest=$$($(ECO_EDIT_DIGEST)); \
@@ -136,6 +138,9 @@ eco-revision: finish eco-synth
 	rm -f $(ECO_WORK)/revision.sha256 $(ECO_RESULTS)/6_final.gds; \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_6_min_length_repair && \
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb && \
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
+	  RUN_LOG_NAME_STEM=5_7_min_length_final && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish do-gds || exit 1; \
 	for corner in slow typ fast; do \
 	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_timing.tcl \

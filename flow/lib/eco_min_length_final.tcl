@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# eco_min_length_final.tcl
+# Last repair of the minimum length revision, by cell sizing on the final
+# extraction in a session of its own
+# ----------------------------------------------------------------------------
+
+# The repair (eco_min_length_repair.tcl) times the nets it changes at their
+# half-perimeter load, and the router then reroutes neighbours of the cells it
+# places. In r24 the base net of place27312, a buf_1 on the path from
+# u_splitter.buffer to g_bank[2]'s A_MEN, went from 95 fF (r22) to 124 fF that
+# way, and setup at func slow from +0.0145 to -0.054 ns, after the repair's
+# last look. As the base's eco_final stage does, this session loads the
+# repair's result with the extraction of its wires alone and repairs setup by
+# sizing only; hold is left as the repair made it. Sizing makes no new net, so
+# every net keeps its extracted wires; a resized cell's nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/corner_spef.tcl
+source flow/lib/eco_reroute.tcl
+
+set spef $::env(RESULTS_DIR)/5_5_min_length.spef
+foreach path [list $::env(RESULTS_DIR)/5_6_repair.odb $spef] {
+  if {![file exists $path]} {
+    error "ECO min length final: missing $path"
+  }
+}
+
+# The setup margin covers the wires that this step draws again
+set setup_margin 0.05
+
+set ::env(CORNERS) {slow typ fast}
+load_design 5_6_repair.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef_name $spef $corner]
+}
+# As in eco.tcl: scan_en changes only in shift, whose period sign-off times
+set_false_path -setup -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+proc report_corners {title} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO min length final %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $title $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+report_corners before
+report_checks -path_delay max -corner slow -format full -fields {cap slew fanout} -digits 3
+
+remove_fillers
+global_route -start_incremental
+set state [eco_inst_state $block]
+
+# buf_1 stays barred, as in the repair
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+report_corners sized
+
+eco_legalize $block $state
+lassign [eco_release_wires $block $state] changed dirty
+puts "ECO min length final: $changed cells resized or moved, $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_final.rpt
+eco_route 5_7_min_length_final
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Extraction of the result, under the stem that the revision's timing and
+# views read
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_5_min_length.spef
+foreach corner $::env(CORNERS) {
+  write_corner_spef $::env(RESULTS_DIR)/5_5_min_length.spef \
+    [corner_spef_name $::env(RESULTS_DIR)/5_5_min_length.spef $corner] [dict get $corner_cap_scale $corner]
+}
