@@ -212,7 +212,8 @@ specified period, so the queued stage stays uncovered by sign-off.
 The segment loop's slack of the revision was measured after routing, one
 corner a session, on several databases. The edit alone (run r16) gave -0.124 ns
 at slow, and the repaired revision +0.327 ns (run r20), +0.325 ns (run r22,
-whose database the whole sign-off read) and +0.284 ns (run r24), against +0.121 ns
+whose database the whole sign-off read), +0.284 ns (run r24) and +0.285 ns (run r25),
+against +0.121 ns
 for the base at sign-off (run r16). The registered short compare therefore
 adds no cell to the loop's late path once the edit's cells are sized. The
 revision has not passed sign-off, so E3's covering figure is that of its own

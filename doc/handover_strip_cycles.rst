@@ -104,6 +104,8 @@ Revision, run r22 (sign-off run)    slow       +0.325       +3.124
 Revision, run r22 (sign-off run)    fast       +5.047       +1.104
 Revision, run r24                   slow       +0.284       +3.151
 Revision, run r24                   fast       +5.025       +1.113
+Revision, run r25                   slow       +0.285       +3.152
+Revision, run r25                   fast       +5.025       +1.113
 ==================================  =========  ===========  ===========
 
 The revision's edit alone (run r16's edit, before its repair) gave -0.124 ns
@@ -111,8 +113,9 @@ at slow from g_bank[0].u_sram.dout[1], in the edit's own timing sessions. The
 repair of run r20 resized cells of the loop, which is why its figure lies
 above the base's; runs r22 and r24 repeat that repair. No revision run is
 signed off: r22 failed on one antenna net and one pin's load, and r24, which
-the committed flow builds, misses setup on another path by 0.054 ns
-(runs/r17_min_length_repair.rst).
+missed setup on another path by 0.054 ns. Run r25, which the committed flow
+builds, passed every check that sign-off ran on it but drc, lvs and the rest
+were not run (runs/r17_min_length_repair.rst).
 
 5 Runs
 ======

@@ -341,8 +341,10 @@ stay as they are in the base revision, so sections 3 and 6 hold for both.
 The revision is not signed off. Its figures below are from run r22, whose
 database the whole sign-off command read (it failed on one antenna net and
 one pin at 301.4 fF; runs/r17_min_length_repair.rst). The committed flow
-builds run r24, which clears those two and misses setup at func slow by
-0.054 ns. Clock figures are from ``make views-eco`` on r22's database
+builds run r25, which clears those two; the part of sign-off run on it gave
+setup +0.0644 ns at func slow, hold +0.056 ns at fast, clock pin slew
+127.3 ps, 145 cells added and 47 moved, and the segment loop +0.285 ns at
+slow. Clock figures are from ``make views-eco`` on r22's database
 (scripts/clock_report.py).
 
 =====================================  =======================  ====================

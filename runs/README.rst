@@ -41,14 +41,15 @@ r21    bc110e5   revision repair     -               +0.012      0         +0.05
 r22    bc110e5   revision repair     -               +0.014      0         +0.056    -           -      -           r17_min_length_repair.rst
 r23    bc110e5   revision repair     -               -           -         -         -           -      -           r17_min_length_repair.rst
 r24    bc110e5   revision repair     -               -0.054      -0.054    +0.056    -           -      -           r17_min_length_repair.rst
+r25    bc110e5   revision repair     -               +0.064      0         +0.056    -           -      -           r17_min_length_repair.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r16's timing
 is the sign-off command's at slow with max RC, and its hold figure is func
 hold at fast. r16e is the minimum-length revision's edit on r16's database;
 its RTL is the patch's commit, and its figures are the revision sign-off's.
-r17 to r19 give their repair's own estimate before routing, r20 to r22 and
-r24 the sign-off runs on their finished databases; r23 was stopped before
+r17 to r19 give their repair's own estimate before routing, r20 to r22, r24
+and r25 the sign-off runs on their finished databases; r23 was stopped before
 its extraction. r13's and
 r14's timing is the sign-off command's at slow with max RC; their hold figure
 is func hold at fast, and shift hold and removal had +0.086 ns or more. Two

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================================
-r17 to r24 Repairs of the minimum length revision
+r17 to r25 Repairs of the minimum length revision
 ==================================================================
 
 r16's revision missed setup by 0.619 ns and hold by 0.0034 ns (runs/r16).
@@ -32,6 +32,8 @@ r23         2224370   as r22, with drivers above 95% of their load limit
                       sized up, and nets left in antenna miss routed again
 r24         5dcd2ac   as r23, with a buf_4 beside each gate pin left in
                       antenna miss in place of the second routing
+r25         6a64d3a   r24's repair, then a last sizing step on its own
+                      extraction in a session of its own
 ==========  ========  =====================================================
 
 The repair's own figures at slow with max RC, from the edit's extraction,
@@ -264,9 +266,8 @@ its neighbours, gave it a longer route: 95 fF and 0.488 ns in r22, 124 fF
 and 0.591 ns in r24 (slow, max RC, read in a probe session of each final
 database, not committed). That took the path from inside the margin to
 -0.054 ns. The repair's own estimate cannot see such a change, since it
-comes after the repair. A last sizing pass in a fresh session on the final
-extraction, as the base's eco_final stage does, is the next step; it was not
-run in this session.
+comes after the repair. r25 adds a last sizing pass in a fresh session on
+the repair's extraction, as the base's eco_final stage does.
 
 Results by run
 ==============
@@ -279,6 +280,7 @@ r20         -0.375     155.2 ps    3 pins      passed       10
 r21         +0.012     not run     3 pins      not run      4
 r22         +0.0145    130.4 ps    1 pin       1 net        all
 r24         -0.054     passed      passed      passed       7
+r25         +0.0644    127.3 ps    passed      passed       14
 ==========  =========  ==========  ==========  ===========  ==========
 
 r22's whole sign-off (``make signoff-eco SIGNOFF_RECORD=--record`` of
@@ -293,3 +295,45 @@ the clock leaf check (264 named leaves with 1 to 8 sinks), the scan shift of
 all eight chains, and the segment loop at +0.325 ns of setup at slow and
 +1.104 ns of hold at fast. Its row of runs/signoff.csv was written in that
 run's checkout and is not committed, since the run failed.
+
+r25
+===
+
+r25 (commit 6a64d3a) runs flow/lib/eco_min_length_final.tcl after r24's
+repair: it loads the repair's result (kept as 5_6_repair.odb) with its own
+extraction, repairs setup by sizing alone with a 0.05 ns margin, and routes
+the resized cells' nets again. It started from a copy of r24's build folder,
+and its steps (the last sizing, the finishing steps and the three timing
+sessions) were run by a script with the same commands as ``make
+eco-revision``, since the target would have run r24's repair again; the
+revision's stamp was then written with the target's own digest.
+
+The step read -0.0542 ns at slow, resized 3 cells for +0.0643 ns, and
+routed 6 nets again with no antenna miss. The finished database, timed one
+corner a session, gave the figures of the following table (ns).
+
+==========  ==========  ==========  ============  ===========
+Corner      Setup WNS   Hold WNS    Loop setup    Loop hold
+==========  ==========  ==========  ============  ===========
+slow        +0.0644     +0.1232     +0.285        +3.152
+typical     +2.6425     +0.0897     -             -
+fast        +3.0755     +0.0163     +5.025        +1.113
+==========  ==========  ==========  ============  ===========
+
+``signoff run signoff/edgel_linker_eco.toml --only
+lock,design,bench,slack,clocks,electrical,antenna,frozen,goals,equiv,placement,parasitics,routing,size``
+of commit 6a64d3a then read r25's database. Every measured item of the 14
+checks passed: setup +0.0644 ns at func slow, hold +0.0559 ns at func fast,
+clock pin slew 127.3 ps at most, no load, slew, fanout or antenna miss,
+equiv, frozen, routing, and the goals with cells_added 145 (at most 150),
+cells_moved 47 (at most 300) and 83 cells resized. The slack check failed
+only on the pending row of r24's setup miss, under which nothing fails any
+more; the row is removed. The clock leaf check (``--leaf-sinks 8``) and
+the scan shift of all eight chains passed on the same database.
+
+Not run on r25: drc, lvs, gatesim, rtl, mutants, coverage, power, ir, grid,
+macros, crossings, structure, corners, sdc, constrained and exceptions. Of
+these, r22's whole sign-off passed every one on a database that differs from
+r25's by the 11 sized drivers, the antenna buffer, the three cells of the
+last step and their routes; they were not run on r25 itself, so r25 is not
+signed off.
