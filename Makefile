@@ -77,6 +77,13 @@ views-eco:
 check-views-eco:
 	$(PYTHON_EXE) scripts/check_views.py --results $(ECO_RESULTS) --work $(WORK_HOME)/check-views-eco --threads $(NUM_CORES)
 
+# The revision's picture with the cells that the ECO added, moved or resized
+# marked (doc/layout_revision.png is this target's output); it needs the
+# klayout module
+.PHONY: revision-picture
+revision-picture:
+	$(PYTHON_EXE) scripts/revision_picture.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def doc/layout_revision.png
+
 # ============================================================================
 # Minimum length revision
 # ============================================================================
