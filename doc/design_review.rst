@@ -212,9 +212,10 @@ specified period, so the queued stage stays uncovered by sign-off.
 The segment loop's slack of the revision was measured after routing, one
 corner a session, on several databases. The edit alone (run r16) gave -0.124 ns
 at slow, and the repaired revision +0.327 ns (run r20), +0.325 ns (run r22,
-whose database the whole sign-off read), +0.284 ns (run r24) and +0.285 ns (run r25),
-against +0.121 ns
-for the base at sign-off (run r16). The registered short compare therefore
-adds no cell to the loop's late path once the edit's cells are sized. The
-revision has not passed sign-off, so E3's covering figure is that of its own
-timing sessions and not of the sign-off command.
+whose database the whole sign-off read), +0.284 ns (run r24) and +0.285 ns
+(run r25, which passed the whole sign-off command in run r26), against +0.121 ns for the
+base at sign-off (run r16). The registered short compare therefore adds no
+cell to the loop's late path once the edit's cells are sized. The loop
+figure comes from scripts/loop_slack.tcl, which ``make signoff-eco`` runs
+beside the sign-off command; the command's own setup check passed at
++0.0644 ns in r26, on a path outside the loop.

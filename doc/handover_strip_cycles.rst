@@ -104,18 +104,19 @@ Revision, run r22 (sign-off run)    slow       +0.325       +3.124
 Revision, run r22 (sign-off run)    fast       +5.047       +1.104
 Revision, run r24                   slow       +0.284       +3.151
 Revision, run r24                   fast       +5.025       +1.113
-Revision, run r25                   slow       +0.285       +3.152
-Revision, run r25                   fast       +5.025       +1.113
+Revision, run r25 (signed off r26)  slow       +0.285       +3.152
+Revision, run r25 (signed off r26)  fast       +5.025       +1.113
 ==================================  =========  ===========  ===========
 
 The revision's edit alone (run r16's edit, before its repair) gave -0.124 ns
 at slow from g_bank[0].u_sram.dout[1], in the edit's own timing sessions. The
 repair of run r20 resized cells of the loop, which is why its figure lies
-above the base's; runs r22 and r24 repeat that repair. No revision run is
-signed off: r22 failed on one antenna net and one pin's load, and r24, which
-missed setup on another path by 0.054 ns. Run r25, which the committed flow
-builds, passed every check that sign-off ran on it but drc, lvs and the rest
-were not run (runs/r17_min_length_repair.rst).
+above the base's; runs r22, r24 and r25 repeat that repair. r22 failed
+sign-off on one antenna net and one pin's load, and r24 missed setup on
+another path by 0.054 ns. Run r25, which the committed flow builds, passed
+the whole sign-off command in run r26 (SIGNOFF PASS, ``make signoff-eco`` of
+commit 5ad96bf, runs/r26_release_signoff.rst), and its loop figures above
+come from that run's loop report, which equals r25's own sessions.
 
 5 Runs
 ======

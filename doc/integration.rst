@@ -338,26 +338,31 @@ removes. They join named clock tree leaves and three core_clk scan chains
 between neighbouring flops. The SRAMs, ports, pins, clock tree and power grid
 stay as they are in the base revision, so sections 3 and 6 hold for both.
 
-The revision is not signed off. Its figures below are from run r22, whose
-database the whole sign-off command read (it failed on one antenna net and
-one pin at 301.4 fF; runs/r17_min_length_repair.rst). The committed flow
-builds run r25, which clears those two; the part of sign-off run on it gave
-setup +0.0644 ns at func slow, hold +0.056 ns at fast, clock pin slew
-127.3 ps, 145 cells added and 47 moved, and the segment loop +0.285 ns at
-slow. Clock figures are from ``make views-eco`` on r22's database
-(scripts/clock_report.py).
+The revision is signed off: run r26 (``make signoff-eco`` of commit 5ad96bf)
+read run r25's database with the whole sign-off command and gave SIGNOFF
+PASS, and its own checks passed (runs/r26_release_signoff.rst). The figures
+below come from that run; the clock figures and the chain lengths from
+``make views-eco`` on the same database (scripts/clock_report.py).
 
-=====================================  =======================  ====================
-Figure                                 Base (r16)               Minimum length (r22)
-=====================================  =======================  ====================
-Cells added against the base           -                        144 (at most 150)
-Start cells moved                      -                        44 (at most 300)
+=====================================  =======================  ======================
+Figure                                 Base (r16)               Minimum length (r25)
+=====================================  =======================  ======================
+Cells added against the base           -                        145 (at most 150)
+Start cells moved                      -                        47 (at most 300)
+Start cells resized                    -                        83
+Antenna diodes added                   -                        50 (not counted above)
 Scan flops                             7,430                    7,468
-Setup at func slow, max RC             +0.054 ns                +0.0145 ns
+Setup at func slow, max RC             +0.054 ns                +0.0644 ns
 Hold at func fast, min RC              +0.056 ns                +0.056 ns
-Segment loop setup at slow             +0.121 ns                +0.325 ns
-Largest clock pin slew, typical        38.7 ps                  130.4 ps
+Segment loop setup at slow             +0.121 ns                +0.285 ns
+Largest clock pin slew, typical        38.7 ps                  127.3 ps
 core_clk insertion delay, slow, max    3.052 ns                 3.071 ns
 core_clk register skew, slow           0.745 ns                 0.761 ns
-Static drop, VDD and VSS               0.197%, 0.316%           0.317% (worst rail) 
-=====================================  =======================  ====================
+Static drop, VDD and VSS               0.197%, 0.316%           0.197%, 0.317%
+Power on the workload, typical         97.7 mW                  98.1 mW
+=====================================  =======================  ======================
+
+The revision's new flops lengthen two chains: chain 1 holds 1,056 flops and
+chain 7 1,051, and the other chains are as in section 7. The antenna diodes
+count is that of scripts/revision_picture.py, which marks the added, moved
+and resized cells on doc/layout_revision.png.

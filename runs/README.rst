@@ -42,9 +42,15 @@ r22    bc110e5   revision repair     -               +0.014      0         +0.05
 r23    bc110e5   revision repair     -               -           -         -         -           -      -           r17_min_length_repair.rst
 r24    bc110e5   revision repair     -               -0.054      -0.054    +0.056    -           -      -           r17_min_length_repair.rst
 r25    bc110e5   revision repair     -               +0.064      0         +0.056    -           -      -           r17_min_length_repair.rst
+r26    707c6d7   sign-off run        68,516          +0.054      0         +0.056    -           0      1,262,763       r26_release_signoff.rst
+r26e   bc110e5   sign-off run        68,955          +0.0644     0         +0.056    -           0      1,267,023       r26_release_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r16's timing
+A star marks a run on working files just before that commit. r26 is the
+release run: ``make signoff-base`` and ``make signoff-eco`` of commit
+5ad96bf on the databases of r16 (r26) and r25 (r26e), which the flow of that
+commit found up to date; both gave SIGNOFF PASS. Release 1.0 is built from
+commit 5ad96bf. r16's timing
 is the sign-off command's at slow with max RC, and its hold figure is func
 hold at fast. r16e is the minimum-length revision's edit on r16's database;
 its RTL is the patch's commit, and its figures are the revision sign-off's.

@@ -281,6 +281,7 @@ r21         +0.012     not run     3 pins      not run      4
 r22         +0.0145    130.4 ps    1 pin       1 net        all
 r24         -0.054     passed      passed      passed       7
 r25         +0.0644    127.3 ps    passed      passed       14
+r25 in r26  +0.0644    127.3 ps    passed      passed       all (PASS)
 ==========  =========  ==========  ==========  ===========  ==========
 
 r22's whole sign-off (``make signoff-eco SIGNOFF_RECORD=--record`` of
@@ -331,9 +332,7 @@ only on the pending row of r24's setup miss, under which nothing fails any
 more; the row is removed. The clock leaf check (``--leaf-sinks 8``) and
 the scan shift of all eight chains passed on the same database.
 
-Not run on r25: drc, lvs, gatesim, rtl, mutants, coverage, power, ir, grid,
-macros, crossings, structure, corners, sdc, constrained and exceptions. Of
-these, r22's whole sign-off passed every one on a database that differs from
-r25's by the 11 sized drivers, the antenna buffer, the three cells of the
-last step and their routes; they were not run on r25 itself, so r25 is not
-signed off.
+Not run on r25 in that partial run: drc, lvs, gatesim, rtl, mutants,
+coverage, power, ir, grid, macros, crossings, structure, corners, sdc,
+constrained and exceptions. Run r26 (runs/r26_release_signoff.rst) then ran
+the whole sign-off command on r25's database, and it passed.
