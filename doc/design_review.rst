@@ -205,9 +205,14 @@ period, because no strip waits in the hand-over queue at that period: the
 budget and the longest flush end well before the next strip closes. The run
 ``min_length_queue`` at a 9.8 ns period makes the last strip of a frame wait
 297 cycles while the next frame's minimum arrives, and that copy fails it
-with 46 mismatches, while the revision passes. The run is made by hand,
-since the bench of the revision's sign-off takes twelve runs at the
-specified period, so the queued stage stays uncovered by sign-off.
+with 46 mismatches, while the revision passes. The revision's bench holds
+twelve runs, so the queue run is the last part of the joined run
+``min_length``, and the testbench changes core_clk to 9.8 ns in the idle
+gap before that part, as the case file asks. The strips of that part are
+not held to the strip margin, which is specified at 8.474 ns. The joined
+run then passes on the revision and fails on the frame copy with 46
+mismatches. Every sign-off run of the revision therefore runs the queued
+stage, on the RTL and on its netlists.
 
 The segment loop's slack of the revision was measured after routing, one
 corner a session, on several databases. The edit alone (run r16) gave -0.124 ns

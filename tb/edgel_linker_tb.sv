@@ -70,11 +70,13 @@ module edgel_linker_tb;
   // Clocks
   // ==========================================================================
 
-  real core_period = 8.474;
+  real core_period  = 8.474;
+  real run_period   = 8.474;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.474;
+    run_period = core_period;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
@@ -105,6 +107,8 @@ module edgel_linker_tb;
   int          vertex_count  = 0;
   int          strip_count   = 0;
   int          compare_mode  = 0;
+  int          period_word   = -1;
+  real         later_period  = 0.0;
 
   int          errors        = 0;
   int          mismatches    = 0;
@@ -159,6 +163,18 @@ module edgel_linker_tb;
     vertex_count = meta[1];
     strip_count  = meta[3];
     compare_mode = meta[4];
+
+    // Optional words 8 and 9: from stim word meta[8] on, core_clk runs at
+    // meta[9] ps, for a part of a case that needs a slower clock
+    if (meta[8] !== '1) begin
+      period_word = meta[8];
+      if (meta[9] === '1 || meta[9] < 1000 || meta[9] > 100000 || period_word >= stim_words) begin
+        report_error($sformatf("meta.hex clock change out of range: word %0d, %0d ps", meta[8], meta[9]));
+        ok = 1'b0;
+        return;
+      end
+      later_period = meta[9] / 1000.0;
+    end
     if (stim_words < 1 || stim_words > STIM_DEPTH || vertex_count > VERTEX_DEPTH ||
         strip_count > STRIP_DEPTH || compare_mode > 1) begin
       report_error($sformatf("meta.hex out of range: %0d stim words, %0d vertices, %0d strips, mode %0d",
@@ -239,6 +255,10 @@ module edgel_linker_tb;
       @(posedge rx_clk);
       if (k == 0)
         first_edge = $realtime;
+      if (k == period_word) begin
+        core_period = later_period;
+        $display("CLOCK core_clk period %.3f ns from stim word %0d at %.3f ns", core_period, k, $realtime);
+      end
       #(DRIVE_DELAY);
       apply_word((k < stim_words) ? stim[k] : 16'h0000, k < RESET_CYCLES);
     end
@@ -350,7 +370,7 @@ module edgel_linker_tb;
       end
 
       margin = int'($floor((accept_time(strips[2 * s + 1]) - received_time[position % VERTEX_DEPTH]) /
-                           core_period));
+                           run_period));
       $display("STRIP %0d: vertex %0d at %.3f ns, stim word %0d accepted at %.3f ns, margin %0d cycles",
                s, strips[2 * s], received_time[position % VERTEX_DEPTH], strips[2 * s + 1],
                accept_time(strips[2 * s + 1]), margin);

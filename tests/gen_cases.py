@@ -193,7 +193,7 @@ def tail_cycles(result, words):
 
 
 def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="base",
-           measure=True):
+           measure=True, slower=None):
     result = stream.run(stim.words, LANES, revision)
     if result.warnings:
         raise RuntimeError("%s: %s" % (name, "; ".join(result.warnings)))
@@ -213,12 +213,19 @@ def finish(name, stim, compare_mode=0, status_mask=0xF, report=None, revision="b
         report(result)
 
     vertices = [(int(v[2]) << 32) | merger.vertex_word(v) for v in result.vertices]
+    # Strip margins hold at the specified clock, so strips that close after a
+    # change to a slower clock are not measured
     measured = [s for s in result.strips
-                if measure and s.next_last_pixel is not None and s.vertices > 0]
+                if measure and s.next_last_pixel is not None and s.vertices > 0
+                and (slower is None or s.close_index < slower[0])]
     meta = [len(stim.words), len(vertices), result.status_bits(), len(measured),
             compare_mode, tail_cycles(result, stim.words), status_mask]
     if revision != "base":
         meta.append(stream.REVISIONS.index(revision))
+    if slower is not None:
+        if revision == "base":
+            raise RuntimeError("%s: a clock change needs the revision word" % name)
+        meta.extend([slower[0], int(round(slower[1] * 1000))])
 
     base = os.path.join(CASE_DIR, name)
     write_hex(base + ".stim.hex", stim.words, 4)
@@ -980,7 +987,8 @@ HANDOVER_AFTER_DONE = 3
 # the budget and the flush end before the next strip closes, so no run at that
 # clock can tell the waiting strip's copy of the minimum from the frame copy.
 # min_length_queue holds frame A's last strip past frame B's start from about
-# 9.55 ns, and its separate run is made with +period_ns at this value.
+# 9.55 ns. Its own run takes +period_ns at this value, and the joined run
+# min_length changes core_clk to it before that part.
 QUEUE_PERIOD_NS = 9.8
 
 
@@ -1154,9 +1162,11 @@ def short_accepts(result):
 
 def case_min_length():
     """The cases above as one run, because the sign-off bench takes at
-    most twelve runs and the revision's bench runs every base case as well."""
+    most twelve runs and the revision's bench runs every base case as well.
+    core_clk slows to the queue run's period in the idle gap before its part."""
     stim = Stim()
     expected = 0
+    slower = None
     for number, part in enumerate((case_min_length_bounds, case_min_length_frames,
                                    case_min_length_status, case_min_length_queue)):
         words = part().words
@@ -1166,6 +1176,8 @@ def case_min_length():
         if number:
             start = next(i for i, w in enumerate(words) if w == word(tuser=1, tlast=1))
             words = words[start:]
+            if part is case_min_length_queue:
+                slower = (len(stim.words), QUEUE_PERIOD_NS)
             stim.idle(600)
         stim.extend(words)
 
@@ -1175,7 +1187,7 @@ def case_min_length():
         require("min_length", count == expected and result.status_bits() == 0,
                 "the joined run differs from its parts")
 
-    finish("min_length", stim, report=report, revision="min_length")
+    finish("min_length", stim, report=report, revision="min_length", slower=slower)
 
 
 CASES = {
