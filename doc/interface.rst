@@ -253,11 +253,29 @@ taken from the strip's first edgel until the splitter signals strip_done for
 that strip, so the chainer writes a buffer again only after that strip_done.
 A strip without edgels takes no buffer. The chainer hands a closed strip to
 the splitter once its last chain table and link writes are complete and the
-splitter is idle, and one closed strip can wait for that.
+splitter is idle. Up to two closed strips can wait for that, in the order in
+which they closed, and each keeps its own settings, Lmin of the
+minimum-length revision included.
 
 When neither buffer is free at a strip's first edgel, the strip's edgels are
-dropped, it gives no polylines, and status_overflow is set. A strip that
-closes while another closed strip still waits is discarded in the same way.
+dropped, it gives no polylines, and status_overflow is set. The outcome for
+a closing strip at each fill level of the hand-over queue is given in the
+following table, where a strip that is handed over or moves up in the same
+cycle no longer counts as waiting.
+
+==============  =============================================================
+Strips waiting  Closing strip
+==============  =============================================================
+0               waits first, and is handed over seven cycles after its close
+                at the earliest
+1               waits second, and moves up when the first is handed over
+2               discarded with no polylines, its buffer freed,
+                status_overflow set if it holds edgels
+==============  =============================================================
+
+A third strip with edgels can only close when both waiting strips and the
+strip being split hold at most one buffer between them, for example when the
+waiting strips are empty.
 
 7.2 Chain banks and chain tables
 --------------------------------

@@ -471,11 +471,30 @@ every normal hand-over. When a frame ends early, the deadline of the strip
 being split is forced at once, and the open strip is closed and handed over
 with its deadline active from its first cycle, so its chains leave as single
 segments. If no strip buffer is free when a strip's first edgel arrives, that
-strip's edgels are dropped and status_overflow is set. A strip that closes
-while another closed strip still waits for the splitter is dropped in the same
-way. Neither case arises from a legal input stream, since two forced flushes
-take at most 2,120 cycles and the next frame's first edgels come six rows
-after its start.
+strip's edgels are dropped and status_overflow is set.
+
+Closed strips wait for the splitter in a hand-over queue of two places. A
+strip waits six cycles for its last chain table and link writes, and the
+first strip in the queue is handed over once those are done and the splitter
+is idle. The outcome for a closing strip depends on the number of closed
+strips already waiting, as given in the following table. A strip that is
+handed over or moves up in the same cycle has left its place.
+
+==============  =============================================================
+Strips waiting  Closing strip
+==============  =============================================================
+0               takes the first place
+1               takes the second place, and moves up when the first is handed
+                over and its own writes are done
+2               is dropped and gives no polylines, its strip buffer is freed,
+                and status_overflow is set if it holds edgels
+==============  =============================================================
+
+Neither a dropped strip nor dropped edgels arise from a legal input stream,
+since two forced flushes take at most 2,120 cycles and the next frame's first
+edgels come six rows after its start. At 118 MHz no strip waits at all,
+because the budget and the flush end before the next strip closes, so a
+strip waits only when core_clk is slower than specified.
 
 7 Clocks and resets
 ===================
