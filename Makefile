@@ -45,10 +45,12 @@ scan-shift: finish
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
 
 # Slack of the segment loop at each corner, one corner a session
+LOOP_THREADS ?= $(NUM_CORES)
+
 loop-slack: finish
 	for corner in slow typ fast; do \
 	  FLOW_HOME=$(FLOW_HOME) LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/5_4_eco_final_$$corner.spef \
-	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_CORES) scripts/loop_slack.tcl \
+	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(LOOP_THREADS) scripts/loop_slack.tcl \
 	    > $(WORK_HOME)/loop-slack-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-$$corner.log; exit 1; }; \
 	  grep '^segment loop' $(WORK_HOME)/loop-slack-$$corner.log; \
 	done
@@ -213,17 +215,30 @@ early: place
 # project's own checks of what the command does not measure
 SIGNOFF_RECORD ?=
 
-# Both revisions: the base, then the minimum length revision built on it
-signoff: signoff-base signoff-eco
+# Both revisions. The base's sign-off runs beside the revision's build, which
+# needs only the base's GDS, and the revision's sign-off follows. The flow
+# takes NUM_CORES threads and a sign-off NUM_JOBS cores, so two job slots are
+# used only where both fit on the machine's cores.
+NPROC         := $(shell nproc)
+SIGNOFF_SLOTS  = $(shell [ $$(( $(NUM_CORES) + $(NUM_JOBS) )) -le $(NPROC) ] && echo 2 || echo 1)
+
+signoff:
+	@echo "signoff: job slots $(SIGNOFF_SLOTS), flow threads $(NUM_CORES), sign-off cores $(NUM_JOBS), machine cores $(NPROC)"
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) signoff-base signoff-eco
+
+NOW = date -u '+%F %T UTC'
 
 signoff-base: finish cases
 	status=0; \
+	echo "signoff-base: sign-off from $$($(NOW))"; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	echo "signoff-base: own checks from $$($(NOW))"; \
 	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) || status=1; \
 	python3 scripts/check_clock_tree.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \
 	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory loop-slack || status=1; \
+	$(MAKE) --no-print-directory loop-slack LOOP_THREADS=$(NUM_JOBS) || status=1; \
+	echo "signoff-base: done at $$($(NOW)), status $$status"; \
 	exit $$status
 
 # The revision's named leaves may hold the kit's limit of 8 sinks, which the
@@ -231,15 +246,18 @@ signoff-base: finish cases
 # the RTL and is the base's.
 signoff-eco: eco-revision cases
 	status=0; \
+	echo "signoff-eco: sign-off from $$($(NOW))"; \
 	signoff run signoff/edgel_linker_eco.toml -j $(NUM_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	echo "signoff-eco: own checks from $$($(NOW))"; \
 	python3 scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb --leaf-sinks 8 || status=1; \
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift-eco || status=1; \
 	for corner in slow typ fast; do \
 	  FLOW_HOME=$(FLOW_HOME) LOOP_ODB=$(ECO_RESULTS)/6_final.odb LOOP_SPEF=$(ECO_RESULTS)/5_5_min_length_$$corner.spef \
-	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_CORES) scripts/loop_slack.tcl \
+	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_JOBS) scripts/loop_slack.tcl \
 	    > $(WORK_HOME)/loop-slack-eco-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-eco-$$corner.log; status=1; }; \
 	  grep '^segment loop' $(WORK_HOME)/loop-slack-eco-$$corner.log || status=1; \
 	done; \
+	echo "signoff-eco: done at $$($(NOW)), status $$status"; \
 	exit $$status
 
 # ============================================================================

@@ -9,6 +9,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 # ============================================================================
 # Stages
@@ -82,6 +83,10 @@ def stage_digest(previous, patterns, titles, sections, threads):
     return digest.hexdigest()
 
 
+def clock(seconds):
+    return time.strftime("%Y-%m-%d %H:%M:%S UTC", time.gmtime(seconds))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stage")
@@ -108,7 +113,8 @@ def main():
         if recorded == digest and done:
             print(f"flow_stage: {name} is up to date")
         else:
-            print(f"flow_stage: running {name}")
+            start = time.time()
+            print(f"flow_stage: running {name} from {clock(start)}", flush=True)
             if os.path.exists(stamp):
                 os.remove(stamp)
             calls = targets if isinstance(targets[0], list) else [targets]
@@ -118,6 +124,8 @@ def main():
                 sys.exit(f"flow_stage: {name} left no {result}")
             with open(stamp, "w") as handle:
                 handle.write(digest + "\n")
+            end = time.time()
+            print(f"flow_stage: {name} done at {clock(end)} after {(end - start) / 60:.1f} min", flush=True)
         if name == args.stage:
             break
 
