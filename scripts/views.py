@@ -123,6 +123,121 @@ def clock_to_output(path):
     return delays
 
 
+# Input transitions of the models' setup and hold tables (ns), from an ideal
+# edge to a slow chip driver; flow/lib/views.tcl writes a model at each
+TRANSITIONS    = [0.0, 0.1, 0.2, 0.35, 0.5, 0.7, 1.0]
+CHECK_TEMPLATE = "check_transition"
+CHECK_SIDE     = {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}
+
+CONSTRAINT = re.compile(r'\bpin\("([^"]+)"\)\s*\{|related_pin\s*:\s*"([^"]+)"|timing_type\s*:\s*(\w+)|'
+                        r'\b(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);\s*\}')
+
+
+def scalar_checks(path, reference=None):
+    """Text of a model and its scalar check values by pin, clock pin, check and edge, with their places."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error}")
+    checks, pin, related, check = {}, None, None, None
+    for match in CONSTRAINT.finditer(text):
+        if match.group(1):
+            pin, related, check = match.group(1), None, None
+        elif match.group(2):
+            related = match.group(2)
+        elif match.group(3):
+            check = match.group(3)
+        else:
+            key = (pin, related, check, match.group(4))
+            if None in key or key in checks or check.split("_")[0] not in CHECK_SIDE:
+                fail(f"{path}: check table at offset {match.start()} has no single pin, clock pin and check")
+            checks[key] = (match.span(), float(match.group(5)))
+    if reference is not None and set(checks) != set(reference):
+        fail(f"{path} and its model differ in {len(set(checks) ^ set(reference))} checks")
+    return text, checks
+
+
+def interpolate(points, x):
+    """Linear in the segment around x, and in the end segment beyond the points, as a Liberty table reads."""
+    index = 1
+    while index < len(points) - 1 and x > points[index][0]:
+        index += 1
+    (x0, y0), (x1, y1) = points[index - 1], points[index]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def write_check_tables(mode, corner, views):
+    """Puts tables of the input transition in place of the model's scalar setup and hold values."""
+    stem = os.path.join(views, f"{DESIGN}_{mode}_{corner}")
+    text, scalars = scalar_checks(f"{stem}.lib")
+    if not scalars:
+        fail(f"{stem}.lib has no scalar setup or hold value")
+    ramps = {key: [] for key in scalars}
+    for index, transition in enumerate(TRANSITIONS):
+        _, checks = scalar_checks(f"{stem}_transition{index}.lib", scalars)
+        for key, (_, value) in checks.items():
+            ramps[key].append((transition, value))
+    _, driven = scalar_checks(f"{stem}_driver.lib", scalars)
+
+    edges = {}
+    try:
+        lines = open(f"{stem}_driver.txt").read().splitlines()
+    except OSError as error:
+        fail(f"{stem}_driver.txt: {error}")
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 5 or fields[1] not in ("rise", "fall") or fields[2] not in ("max", "min"):
+            fail(f"{stem}_driver.txt: line not understood: {line.strip()}")
+        edges[tuple(fields[:3])] = (float(fields[3]), float(fields[4]))
+
+    # Each table keeps the shape of the ideal ramps and is moved to the value
+    # that the SDC's driver gives on the routed net, less the delay that the
+    # top gives that driver into the lumped pin, at the transition it gives
+    tables, moves = {}, {}
+    for key, points in ramps.items():
+        pin, _, check, edge = key
+        side = CHECK_SIDE[check.split("_")[0]]
+        if (pin, edge, side) not in edges:
+            fail(f"{stem}_driver.txt has no {edge} {side} transition of {pin}")
+        transition, delay = edges[(pin, edge, side)]
+        value = driven[key][1] - delay if side == "max" else driven[key][1] + delay
+        moves[key] = value - interpolate(points, transition)
+        tables[key] = [point + moves[key] for _, point in points]
+
+    pieces, position = [], 0
+    for key, ((start, end), _) in sorted(scalars.items(), key=lambda item: item[1][0]):
+        indent = text[text.rfind("\n", 0, start) + 1:start]
+        values = ", ".join(f"{value:.5f}" for value in tables[key])
+        pieces += [text[position:start],
+                   f'{key[3]}_constraint({CHECK_TEMPLATE}) {{\n{indent}  values("{values}");\n{indent}}}']
+        position = end
+    pieces.append(text[position:])
+    text = "".join(pieces)
+
+    # The template goes after the model's own
+    templates = list(re.finditer(r"^([ \t]*)lu_table_template\([^)]*\)\s*\{[^}]*\}\n", text, re.M))
+    if not templates:
+        fail(f"{stem}.lib declares no lu_table_template")
+    last, indent = templates[-1], templates[-1].group(1)
+    index = ", ".join(f"{transition:.5f}" for transition in TRANSITIONS)
+    template = (f"{indent}lu_table_template({CHECK_TEMPLATE}) {{\n"
+                f"{indent}  variable_1 : constrained_pin_transition;\n"
+                f'{indent}  index_1("{index}");\n'
+                f"{indent}}}\n")
+    with open(f"{stem}.lib", "w") as out:
+        out.write(text[:last.end()] + template + text[last.end():])
+    for index in range(len(TRANSITIONS)):
+        os.remove(f"{stem}_transition{index}.lib")
+    os.remove(f"{stem}_driver.lib")
+    os.remove(f"{stem}_driver.txt")
+
+    widest = max(tables, key=lambda name: abs(tables[name][-1] - tables[name][0]))
+    moved = max(moves, key=lambda name: abs(moves[name]))
+    print(f"ok    lib {mode} {corner}: {len(tables)} setup and hold values made tables of {len(TRANSITIONS)} input "
+          f"transitions, widest {' '.join(widest)} ({tables[widest][0]:.3f} to {tables[widest][-1]:.3f} ns), "
+          f"moved most {' '.join(moved)} ({moves[moved]:+.3f} ns) to the SDC's driver")
+
+
 # ============================================================================
 # Netlist
 # ============================================================================
@@ -328,7 +443,8 @@ def write_scan_chains(netlist_path, target):
 
 def run_job(job, views, orfs):
     command = orfs + ["run", f"RUN_SCRIPT={SCRIPT}", f"RUN_LOG_NAME_STEM=views_{job}"]
-    environment = dict(os.environ, VIEWS_JOB=job, VIEWS_DIR=views)
+    environment = dict(os.environ, VIEWS_JOB=job, VIEWS_DIR=views,
+                       VIEWS_TRANSITIONS=" ".join(str(transition) for transition in TRANSITIONS))
     start = time.time()
     try:
         result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -425,6 +541,8 @@ def main():
         run_job(job, views, orfs)
         if job == "abstract":
             check_spef_nets(results, views)
+        elif job not in MODES:
+            write_check_tables(*job.split("_"), views)
 
     write_scan_chains(os.path.join(views, f"{DESIGN}.v"), os.path.join(views, f"{DESIGN}_scan.txt"))
 

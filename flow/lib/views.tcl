@@ -214,6 +214,9 @@ if {$job in $modes} {
 # corner takes the delays of the slow one.
 lassign [split $job _] mode corner
 require [list [spef_view $corner] [sdc_view $mode]]
+if {![info exists ::env(VIEWS_TRANSITIONS)] || [llength $::env(VIEWS_TRANSITIONS)] < 2} {
+  error "views: VIEWS_TRANSITIONS must hold the input transitions of the check tables"
+}
 foreach lib_path $::env([string toupper $corner]_LIB_FILES) {
   log_cmd read_liberty $lib_path
 }
@@ -224,9 +227,12 @@ check_annotation $corner
 # write_timing_model keeps the port drivers of the SDC and adds their delay
 # into every arc, where the top's own driver would count it again. OpenSTA
 # has no command that removes a driving cell, so the SDC is read with
-# set_driving_cell turned into a no-op.
+# set_driving_cell turned into a no-op. The drivers are kept for the check
+# tables below.
+set port_drivers {}
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {
+  lappend ::port_drivers $args
   puts "views: port driver left out for [llength [lindex $args end]] ports"
 }
 log_cmd read_sdc [sdc_view $mode]
@@ -245,3 +251,69 @@ report_worst_slack -min
 set lib_file $views_dir/${design}_${mode}_$corner.lib
 log_cmd write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib_file
 written [list $lib_file]
+
+# ============================================================================
+# Checks against the input transition
+# ============================================================================
+
+# The setup and hold values above are taken at an ideal edge on the port.
+# The model is written again at each input transition of VIEWS_TRANSITIONS,
+# and once with the SDC's own drivers on the data inputs, and
+# scripts/views.py makes tables of the values from these models.
+set data_inputs [all_inputs -no_clocks]
+set stem        $views_dir/${design}_${mode}_$corner
+set index       0
+foreach transition $::env(VIEWS_TRANSITIONS) {
+  set_input_transition $transition $data_inputs
+  log_cmd write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design ${stem}_transition$index.lib
+  written [list ${stem}_transition$index.lib]
+  incr index
+}
+
+# set_input_transition puts an ideal ramp on the port, and at the loads of a
+# long port net OpenSTA adds the wire's own slew to that ramp: core_rst_n's
+# buffer sees 0.43 ns at slow behind a 0.32 ns ramp, and 0.35 ns behind the
+# SDC's buf_4 giving the port the same 0.32 ns. The model is therefore also
+# written with the SDC's drivers on the data inputs, which sets the level of
+# each table.
+set data_names [lmap port $data_inputs {get_full_name $port}]
+foreach driver $port_drivers {
+  set ports [lmap port [lindex $driver end] {
+    if {[get_full_name $port] ni $data_names} continue
+    set port
+  }]
+  if {$ports ne ""} {
+    set_driving_cell {*}[lrange $driver 0 end-1] $ports
+  }
+}
+log_cmd write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design ${stem}_driver.lib
+
+# The top sees the port as the lumped load of the model's pin, so each
+# port's transition and its driver's delay to the loads are taken with the
+# lumped_cap delay calculator. write_timing_model sets the SDC's derates
+# back after leaving them out.
+foreach side {-early -late} {
+  set_timing_derate $side 1.0
+}
+set_delay_calculator lumped_cap
+report_worst_slack -max
+report_worst_slack -min
+
+# With a lumped load, every load of a net has the same arrival
+set out [open ${stem}_driver.txt w]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set pin [sta::get_port_pin $port]
+  set load [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set arrival [get_property $load arrival_${side}_$edge]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        puts $out [format "%-16s %-4s %-3s %9.5f %9.5f" $name $edge $side [get_property $port slew_${side}_$edge] \
+                     [expr {$arrival - [get_property $pin arrival_${side}_$edge]}]]
+      }
+    }
+  }
+}
+close $out
+written [list ${stem}_driver.lib ${stem}_driver.txt]
