@@ -29,9 +29,9 @@ SRAM_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_sram/lib/{macro}_{condition}.lib"
 SRAM_CONDITION = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 LAYER_MAP = "platforms/ihp-sg13g2/sg13g2.map"
 
-# The model's setup and hold values are scalars taken at the port slew of
-# the block's own session, and its output arcs are tables of load. Slacks at
-# a port may differ from the flat timing by that much, and no more.
+# The model's setup and hold values are tables of the port transition, and
+# its output arcs are tables of load. Slacks at a port may differ from the
+# flat timing by the error of those tables, and no more.
 SLACK_TOLERANCE_NS = 0.05
 
 TOOL_TIMEOUT_S = 3600
@@ -363,7 +363,11 @@ def check_timing(mode, corner, views, work, library=None):
         return [error], []
     top = parse_ports(top_text, "top")
 
+    # OpenSTA reads a table it does not understand with a warning only
     problems, rows = [], []
+    warnings = [line for line in top_text.splitlines() if line.startswith("Warning") and model in line]
+    if warnings:
+        problems.append(f"{label}: {len(warnings)} warnings reading {model}, the first: {warnings[0]}")
     delayed = sdc_port_delays(sdc)
     counts = {"input": 0, "output": 0}
     worst = (0.0, "")
