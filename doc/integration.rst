@@ -69,10 +69,18 @@ Each timing model is written in a session of its own, with one corner loaded,
 because a session with several corners gives the fast model the delays of the
 slow one. A model is made from the extracted netlist at an ideal clock pin,
 with no port driver, no port load and no derate. Its clock arcs hold the
-insertion delay of the clock tree, and its setup and hold values are scalars
-taken at an ideal edge at the port. The chip's own derate applies to its
-delay arcs, but not to the paths inside the block behind its setup and hold
-values (section 5.3).
+insertion delay of the clock tree. Its setup and hold values, the reset
+ports' recovery and removal among them, are tables of the transition at the
+input pin from 0 to 1 ns. The session writes the model again with an ideal
+ramp on the data inputs at each of the table's seven transitions, which gives
+each table its slope, and once with the SDC's ``sg13g2_buf_4`` on them, which
+gives its level. At the transition that this buffer gives the pin's lumped
+load, a table holds the value of the routed net with the buffer, less the
+buffer's delay into the lumped load, which the top counts itself. On a long
+port net the ramps alone overstate the delay inside the block, because
+OpenSTA adds the wire's own slew to a ramp at the net's loads. The chip's own
+derate applies to its delay arcs, but not to the paths inside the block
+behind its setup and hold values (section 5.3).
 
 The constraints are those that sign-off reads, written out with the mode
 fixed. Every port budget counts from the mean clock arrival at the block's
@@ -262,17 +270,17 @@ the SDC's port constraints moved to the top as in section 5.2. Exceptions on
 pins inside the block, the derate and the driver on the clock ports are left
 out of both, and every port slack of the wrapper must lie within 0.05 ns of
 the flat one. The results are given in the following table, from
-``scripts/check_views.py`` on the views of r16.
+``scripts/check_views.py`` on the views of r16 written at commit d71ee54.
 
 ======  ======  ===============  ================  ========  ===================================  ======
 Mode    Corner  Inputs, setup    Outputs, late     Slacks    Largest difference (ns)              Result
                 and hold         and early
 ======  ======  ===============  ================  ========  ===================================  ======
-func    slow    19               45                128       +0.033, pixel_tdata[5] setup         pass
-func    typ     19               45                128       +0.015, pixel_tdata[5] setup         pass
+func    slow    19               45                128       +0.006, scan_out[3] setup            pass
+func    typ     19               45                128       -0.006, scan_out[3] hold             pass
 func    fast    19               45                128       -0.007, scan_out[3] hold             pass
-shift   slow    21               45                132       +0.060, core_rst_n setup             fail
-shift   typ     21               45                132       +0.015, pixel_tdata[5] setup         pass
+shift   slow    21               45                132       +0.006, scan_out[3] setup            pass
+shift   typ     21               45                132       -0.006, scan_out[3] hold             pass
 shift   fast    21               45                132       -0.007, scan_out[3] hold             pass
 ======  ======  ===============  ================  ========  ===================================  ======
 
@@ -281,12 +289,24 @@ are pixel_* and scan_in, and the outputs vertex_*, status_* and scan_out.
 vertex_tdata[15] is tied and has no arc, and test_mode and scan_en are held
 by case analysis. In ``shift`` the two reset ports are timed inputs as well,
 while in ``func`` they have no port delay and are bounded inside the block
-only. The one miss is core_rst_n in ``shift`` at slow, as it was on r13 and
-r14. Its pin loads the port driver with 0.217 pF, which the model takes as one
-lumped load, and its recovery and removal values are scalars taken at an ideal
-port edge. The model gives a recovery slack of 11.671 ns against 11.611 ns
-flat, so it is 0.060 ns optimistic, and a removal slack of 0.787 ns against
-0.844 ns flat, which is pessimistic.
+only. Every input slack at the top lies within 0.001 ns of the flat one,
+because each check table is set at the transition and delay that the SDC's
+``sg13g2_buf_4`` gives, and the largest differences are those of the output
+arcs.
+
+With scalar setup and hold values taken at an ideal port edge, as in the
+views of release 1.0, core_rst_n failed in ``shift`` at slow on r13, r14 and
+r16. Its pin loads the port driver with 0.217 pF, and its recovery slack was
+11.671 ns against 11.611 ns flat, 0.060 ns optimistic, and its removal slack
+0.787 ns against 0.844 ns flat. Away from the SDC's driver the tables follow
+the ideal ramps, and their accuracy there was measured in ``shift`` at slow
+with other drivers on the data inputs. ``sg13g2_buf_1`` gives core_rst_n a rising transition
+of 1.37 ns in place of 0.36 ns, and its recovery slack at the top is then
+0.059 ns below the flat one, where the scalars were 0.283 ns above it.
+``sg13g2_buf_16`` gives 0.10 ns, and the slack is 0.037 ns above the flat
+one, against 0.004 ns with the scalars. Every other input stays within
+0.023 ns with either driver. A chip whose driver gives core_rst_n a
+transition far from 0.36 ns at slow should time that port flat.
 
 The models hold no derate. With the SDC's 5% derate the flat slacks at the
 ports are lower than without it by up to 0.35 ns in ``func`` (scan_in[7] at
