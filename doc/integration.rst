@@ -25,7 +25,9 @@ r12, and adds a last round (``flow/lib/eco_final.tcl``) in a timing session
 of its own, which sizes cells only and resized 3 cells and routed 8 nets
 again. ``make views`` writes the hand-off views of whatever final database
 the build folder holds, and ``make check-views`` reads them back as chip
-integration reads them. Both ran at commit e4ebe5d on the database of r16.
+integration reads them. Both ran at commit e4ebe5d on the database of r16,
+and again in run r27 at commit d71ee54 with the timing models' check tables
+of section 2, which changed only the timing models.
 
 2 Views
 =======
