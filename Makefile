@@ -121,7 +121,8 @@ eco-synth:
 # timing is read one corner a session.
 ECO_EDIT_DIGEST = cat $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/1_2_yosys.v $(ECO_INPUTS) \
                   | sha256sum | cut -d' ' -f1
-ECO_REPAIR_INPUTS = flow/lib/eco_min_length_repair.tcl flow/lib/eco_min_length_final.tcl flow/lib/eco_reroute.tcl
+ECO_REPAIR_INPUTS = flow/lib/eco_min_length_repair.tcl flow/lib/eco_min_length_final.tcl flow/lib/eco_reroute.tcl \
+                    flow/lib/scan_records.tcl
 
 eco-revision: finish eco-synth
 	@digest=$$($(ECO_EDIT_DIGEST)); \
@@ -148,7 +149,9 @@ eco-revision: finish eco-synth
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
 	  RUN_LOG_NAME_STEM=5_7_min_length_final && \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish do-gds || exit 1; \
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish && \
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/scan_records.tcl RUN_LOG_NAME_STEM=6_scan_records && \
+	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-gds || exit 1; \
 	for corner in slow typ fast; do \
 	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_timing.tcl \
 	    RUN_LOG_NAME_STEM=5_5_min_length_timing_$$corner ECO_TIMING_CORNER=$$corner > /dev/null || exit 1; \

@@ -44,8 +44,12 @@ STAGES = [
         for mode in ("func", "shift") for corner in ("slow", "typ", "fast")], "5_4_eco_4.odb",
      ["flow/lib/eco_extract.tcl", "flow/lib/eco_final.tcl", "flow/lib/eco_reroute.tcl", "flow/lib/corner_spef.tcl",
       "flow/lib/eco_check.tcl"], []),
-    ("finish", ["do-finish", "do-gds"], "6_final.gds",
-     [], ["Finishing"]),
+    # The final DEF's scan chains are written in shift order before the GDS
+    # is drawn from it
+    ("finish", [["do-finish"],
+                ["run", "RUN_SCRIPT=flow/lib/scan_records.tcl", "RUN_LOG_NAME_STEM=6_scan_records"],
+                ["do-gds"]], "6_final.gds",
+     ["flow/lib/scan_records.tcl"], ["Finishing"]),
 ]
 
 CONFIG = "flow/config.mk"
