@@ -282,6 +282,69 @@ def trace_chain(index, netlist, loads, ports, stages, flops):
 
 
 # ============================================================================
+# Chain records
+# ============================================================================
+
+def read_records(path):
+    """Chains of a DEF's SCANCHAINS section by name: start, stop, ordered and (flop, in, out) members."""
+    if not os.path.isfile(path):
+        fail(f"no DEF at {path}")
+    text = open(path).read()
+    start = text.find("\nSCANCHAINS ")
+    end = text.find("\nEND SCANCHAINS\n", start)
+    if start < 0 or end < 0:
+        fail(f"{path} has no SCANCHAINS section")
+    chains, name = {}, None
+    for line in text[start + 1:end].splitlines()[1:]:
+        member = re.fullmatch(r"  (\S+) \( IN (\S+) \) \( OUT (\S+) \)", line)
+        pin = re.fullmatch(r"\+ (START|STOP) PIN (\S+)( ;)?", line)
+        if line.startswith("- "):
+            name = line[2:]
+            chains[name] = {"start": None, "stop": None, "ordered": False, "members": []}
+        elif name and member:
+            flop, scan_in, scan_out = member.groups()
+            chains[name]["members"].append((flop.replace("\\", ""), scan_in, scan_out))
+        elif name and pin:
+            chains[name][pin.group(1).lower()] = pin.group(2)
+        elif name and line in ("+ ORDERED", "+ FLOATING"):
+            chains[name]["ordered"] = line == "+ ORDERED"
+        elif not (line == "" or name and line.startswith("+ PARTITION ")):
+            fail(f"{path}: SCANCHAINS line not understood: {line}")
+    return chains
+
+
+def record_differences(records, chains, netlist, flops):
+    """Chain index and first difference of each traced chain whose records disagree with it."""
+    differences = []
+    for index, (members, _) in sorted(chains.items()):
+        named = [name for name, record in records.items() if record["start"] == f"scan_in[{index}]"]
+        if len(named) != 1:
+            differences.append((index, f"{len(named)} recorded chains start at scan_in[{index}]"))
+            continue
+        record = records[named[0]]
+        listed = [flop for flop, _, _ in record["members"]]
+        position = next((position for position, (listed_flop, flop) in enumerate(zip(listed, members))
+                         if listed_flop != flop), min(len(listed), len(members)))
+        # Each recorded flop is a traced one once the lists agree
+        pins = [(flop, scan_in, scan_out) for flop, scan_in, scan_out in record["members"]
+                if scan_in != "SCD" or scan_out not in flops.get(netlist.instances.get(flop, ("",))[0], {})]
+        if record["stop"] != f"scan_out[{index}]":
+            differences.append((index, f"{named[0]} stops at {record['stop']}"))
+        elif listed != members:
+            recorded = listed[position] if position < len(listed) else "its end"
+            traced = members[position] if position < len(members) else "the end"
+            differences.append((index, f"{named[0]} lists {len(listed)} flops against {len(members)} traced, "
+                                       f"and at position {position + 1} {recorded} where the trace has {traced}"))
+        elif pins:
+            differences.append((index, f"{named[0]} gives {pins[0][0]} the access pins {pins[0][1]} and {pins[0][2]}"))
+        elif len(members) > 1 and not record["ordered"]:
+            differences.append((index, f"{named[0]} is not ORDERED"))
+    if len(records) != len(chains):
+        differences.append(("all", f"{len(records)} recorded chains against {len(chains)} traced"))
+    return differences
+
+
+# ============================================================================
 # Shift simulation
 # ============================================================================
 
@@ -305,6 +368,7 @@ def main():
     parser = argparse.ArgumentParser(description="Scan chain flush simulation")
     parser.add_argument("odb", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
+    parser.add_argument("--def", dest="def_path", help="DEF with the chain records, by default the database's")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_shift"))
     options = parser.parse_args()
     # vvp runs inside the work folder, so every path given to it is absolute
@@ -360,6 +424,15 @@ def main():
     if failures:
         fail(f"{len(failures)} chain trace failures, no simulation run")
 
+    # Records
+    def_path = options.def_path or os.path.splitext(options.odb)[0] + ".def"
+    records = read_records(def_path)
+    differences = record_differences(records, chains, netlist, flops)
+    for index, difference in differences:
+        print(f"FAIL  chain {index} records: {difference}")
+    if not differences:
+        print(f"ok    records of {os.path.basename(def_path)} list each chain as traced")
+
     # Stimulus
     cycles = max(len(members) for members, _ in chains.values()) + PATTERN_CYCLES
     streams = [pattern(index, cycles) for index in range(SCAN_CHAINS)]
@@ -402,8 +475,11 @@ def main():
         if not passed:
             failures.append(index)
 
-    print(f"{len(failures)} chains failed" if failures else f"scan shift passed on {SCAN_CHAINS} chains")
-    sys.exit(1 if failures else 0)
+    if failures or differences:
+        print(f"{len(failures)} chains failed the shift, and the records of {len(differences)} differ from the trace")
+    else:
+        print(f"scan shift passed on {SCAN_CHAINS} chains")
+    sys.exit(1 if failures or differences else 0)
 
 
 main()

@@ -274,7 +274,7 @@ def clock_root(flop, netlist, cells, drivers, stages):
     return None
 
 
-def write_scan_chains(netlist_path, target):
+def write_scan_chains(netlist_path, target, def_path):
     scan = scan_tracing()
     pdk = os.environ.get("PDK_ROOT")
     liberty = os.path.join(pdk, scan.LIBERTY) if pdk else None
@@ -308,6 +308,12 @@ def write_scan_chains(netlist_path, target):
     if stitched != len(scan_flops):
         fail(f"{stitched} of {len(scan_flops)} scan flops are on a chain")
 
+    # The view lists what the final DEF's chain records hold
+    records = scan.read_records(def_path)
+    traced = {index: (members, parity) for index, members, parity, _ in chains}
+    for index, difference in scan.record_differences(records, traced, netlist, flops):
+        fail(f"scan chain {index} records of {os.path.basename(def_path)}: {difference}")
+
     with open(target, "w") as out:
         out.write(f"# Scan chains of {DESIGN}, traced through {os.path.basename(netlist_path)} by scripts/views.py\n")
         out.write("# Flops in shift order, from scan_in to scan_out\n")
@@ -319,7 +325,7 @@ def write_scan_chains(netlist_path, target):
     for index, members, parity, clock in chains:
         print(f"ok    scan chain {index}: {len(members):5d} flops on {clock}, "
               f"{'inverting' if parity else 'non-inverting'}")
-    print(f"ok    scan: {stitched} of {len(scan_flops)} scan flops on {len(chains)} chains")
+    print(f"ok    scan: {stitched} of {len(scan_flops)} scan flops on {len(chains)} chains, as the final DEF records them")
 
 
 # ============================================================================
@@ -426,7 +432,8 @@ def main():
         if job == "abstract":
             check_spef_nets(results, views)
 
-    write_scan_chains(os.path.join(views, f"{DESIGN}.v"), os.path.join(views, f"{DESIGN}_scan.txt"))
+    write_scan_chains(os.path.join(views, f"{DESIGN}.v"), os.path.join(views, f"{DESIGN}_scan.txt"),
+                      os.path.join(results, "6_final.def"))
 
     for mode in MODES:
         check_sdc(views, mode)
