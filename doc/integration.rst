@@ -85,9 +85,24 @@ chip's.
 
 The scan chain description gives each chain's scan_in port, its flops in
 shift order, its scan_out port, clock and length. It is traced through the
-netlist's nets by the scan shift check's own tracing. The scan chain records
-inside the database still hold the order from before the chain ends were
-reordered and must not be used.
+netlist's nets by the scan shift check's own tracing, and ``make views``
+refuses it unless the final DEF records every chain in the same order.
+
+The SCANCHAINS section of the final DEF holds the chain records to use. For
+each chain it names the scan_in port as START PIN, the flops in shift order
+as one ORDERED list with SCD as scan input and Q as scan output, the
+partition ``default`` and the scan_out port as STOP PIN, under the names
+chain_0 to chain_7 that the stitching gave them. The finishing step
+flow/lib/scan_records.tcl writes the section from the chains traced through
+the final database's nets, in the base and in the minimum-length revision,
+after it has checked that the rest of the DEF is that database's. The scan
+shift check fails when the section and the traced chains differ.
+
+The scan chain records inside the database (its dbScanChain objects) must not
+be used. They list each chain from scan_out back to scan_in, in the order
+from before the chain ends were reordered, and lack the flops that the
+revision added. The tool offers no way to remove or rewrite them, and a DEF
+written again from the database carries them.
 
 3 Physical interface
 ====================
