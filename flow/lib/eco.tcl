@@ -16,6 +16,7 @@
 # stays. The result replaces 5_route.odb, which the finishing stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/eco_reroute.tcl
 
 set round      $::env(ECO_ROUND)
 set last_round 3
@@ -117,23 +118,8 @@ remove_fillers
 global_route -start_incremental
 
 # State before the edits: each instance's master and origin, each net's pins
-set inst_state [dict create]
-foreach inst [$block getInsts] {
-  dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set net_state [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_state [$net getName] [net_pins $net]
-  }
-}
+set inst_state [eco_inst_state $block]
+set net_state  [eco_net_state $block]
 
 # Shift: hold and removal alone, the ones that end at scan inputs and at the
 # reset pins that the raw resets reach through the test bypass. The repair
@@ -278,7 +264,7 @@ if {$eco_mode eq "shift"} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $net_state $name] && [dict get $net_state $name] eq [net_pins $net]} {
+    if {[dict exists $net_state $name] && [dict get $net_state $name] eq [eco_net_pins $net]} {
       continue
     }
     set box [$net getTermBBox]
@@ -293,92 +279,17 @@ if {$eco_mode eq "shift"} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 
-# Legalize the new and resized cells around the others, which stay put
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_state $name]} {
-    continue
-  }
-  if {[dict get $inst_state $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or whose cells were added, resized or
-# moved go, so that the router draws them again
-set changed_insts [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $inst_state $name]
-      || [dict get $inst_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-    dict set changed_insts $name 1
-  }
-}
-set dirty 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    incr dirty
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "ECO: [dict size $changed_insts] cells added, resized or moved, $dirty nets to route again"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-
 # ============================================================================
 # Routing
 # ============================================================================
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1] $route_args]
+eco_legalize $block $inst_state
 
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rule again
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Every net whose pins changed loses its wires too
+lassign [eco_release_wires $block $inst_state $net_state] changed dirty
+puts "ECO: $changed cells added, resized or moved, $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+eco_route 5_4_eco_$round
 
 write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
 if {$round < $last_round} {

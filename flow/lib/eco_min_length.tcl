@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/leaf_groups.tcl
 source flow/lib/corner_spef.tcl
+source flow/lib/eco_reroute.tcl
 
 set base_results $::env(ECO_BASE_RESULTS)
 foreach path [list $base_results/1_2_yosys.v $::env(RESULTS_DIR)/1_2_yosys.v $::env(RESULTS_DIR)/5_3_base.odb] {
@@ -42,23 +43,8 @@ remove_fillers
 global_route -start_incremental
 
 # State before the edit, to find the cells that legalization moves
-set inst_state [dict create]
-foreach inst [$block getInsts] {
-  dict set inst_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set net_state [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_state [$net getName] [net_pins $net]
-  }
-}
+set inst_state [eco_inst_state $block]
+set net_state  [eco_net_state $block]
 
 proc plain {name} {
   return [string map {\\[ [ \\] ]} $name]
@@ -544,7 +530,7 @@ proc load_changed_nets {} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $::net_state $name] && [dict get $::net_state $name] eq [net_pins $net]} {
+    if {[dict exists $::net_state $name] && [dict get $::net_state $name] eq [eco_net_pins $net]} {
       continue
     }
     set box [$net getTermBBox]
@@ -577,22 +563,7 @@ foreach corner $::env(CORNERS) {
 # Legalization
 # ============================================================================
 
-# Only new and resized cells move; the others are locked while they are
-# legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_state $name]
-      && [dict get $inst_state $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $inst_state
 
 set moved 0
 foreach inst $new_insts {
@@ -606,73 +577,13 @@ puts [format "ECO min length: new cells legalized at most %.1f um from their fir
 # Routing
 # ============================================================================
 
-set changed_insts [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $inst_state $name]
-      || [dict get $inst_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-    dict set changed_insts $name 1
-  }
-}
-set dirty 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-      set touched 1
-      break
-    }
-  }
-  foreach move $eco_moves {
-    if {[lindex $move 2] eq [$net getName]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
-    incr dirty
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "ECO min length: [dict size $changed_insts] cells added or moved, $dirty nets to route again"
-
+# Every net whose pins changed loses its wires too, and so does every net
+# that a pin was moved from
+set old_nets [lmap move $eco_moves {lindex $move 2}]
+lassign [eco_release_wires $block $inst_state $net_state $old_nets] changed dirty
+puts "ECO min length: $changed cells added or moved, $dirty nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length.rpt
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_5_min_length_drc.rpt -verbose 1] $route_args]
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rule again
-set antenna_rounds 0
-# Diodes, each counted as an added cell. In a trial on r14's database two
-# rounds of repair_antennas -jumper_only after detailed routing left the same
-# 23 nets in violation, so jumpers are not tried.
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_min_length_antennas.log
-if {![design_is_routed]} {
-  error "ECO min length: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+eco_route 5_5_min_length
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 

@@ -35,10 +35,30 @@ proc eco_legalize {block state} {
   check_placement -verbose
 }
 
+# Each net's pins, to find the nets whose pins an edit changed
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_net_state {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set state [$net getName] [eco_net_pins $net]
+    }
+  }
+  return $state
+}
+
 # Removes the wires of every net on a cell that was added, resized or moved,
-# so that the router draws them again; every other wire stays. Returns the
-# number of cells and nets.
-proc eco_release_wires {block state} {
+# so that the router draws them again; every other wire stays. Given the
+# nets' pins from before the edit, a net whose pins changed goes too, and so
+# does each net listed in extra_nets. Returns the number of cells and nets.
+proc eco_release_wires {block state {net_state {}} {extra_nets {}}} {
   set changed [dict create]
   foreach inst [$block getInsts] {
     if {[eco_inst_changed $state $inst]} {
@@ -50,14 +70,24 @@ proc eco_release_wires {block state} {
     if {[$net isSpecial]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        incr dirty
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
+    set name [$net getName]
+    set touched [expr {$name in $extra_nets}]
+    if {!$touched && [dict size $net_state] > 0} {
+      set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [eco_net_pins $net]}]
+    }
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set touched 1
+          break
         }
-        break
+      }
+    }
+    if {$touched} {
+      incr dirty
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
       }
     }
   }
@@ -77,7 +107,9 @@ proc eco_route {stem} {
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1] $route_args]
   detailed_route {*}$route_args
 
-  # Rerouted nets can break the antenna rule again
+  # Rerouted nets can break the antenna rule again. The repair places diodes,
+  # since in a trial on r14's database two rounds of repair_antennas
+  # -jumper_only after detailed routing left the same 23 nets in violation.
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
