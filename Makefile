@@ -101,7 +101,7 @@ ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORE
 # of them is kept beside the results.
 ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) eco/min_length.patch flow/config.mk
 ECO_INPUTS       = flow/lib/eco_min_length.tcl flow/lib/eco_min_length_timing.tcl scripts/eco_min_length.py \
-                   flow/lib/leaf_groups.tcl flow/lib/corner_spef.tcl flow/config.mk
+                   flow/lib/eco_reroute.tcl flow/lib/leaf_groups.tcl flow/lib/corner_spef.tcl flow/config.mk
 
 eco-synth:
 	@digest=$$(cat $(ECO_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \

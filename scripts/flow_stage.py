@@ -34,7 +34,8 @@ STAGES = [
      ["flow/lib/route.tcl"], ["Routing"]),
     ("eco", [["run", f"RUN_SCRIPT=flow/lib/{script}.tcl", f"RUN_LOG_NAME_STEM=5_4_{script}_{round}", f"ECO_ROUND={round}"]
              for round in (1, 2, 3) for script in ("eco_extract", "eco")], "5_4_eco.odb",
-     ["flow/lib/eco_extract.tcl", "flow/lib/eco.tcl", "flow/lib/corner_spef.tcl", "flow/lib/long_nets.tcl"], []),
+     ["flow/lib/eco_extract.tcl", "flow/lib/eco.tcl", "flow/lib/eco_reroute.tcl", "flow/lib/corner_spef.tcl",
+      "flow/lib/long_nets.tcl"], []),
     # A last round by sizing in a session of its own, which times every net
     # with its extracted wires, and the result timed one mode and corner a
     # session
