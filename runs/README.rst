@@ -48,12 +48,16 @@ r27    707c6d7   views               -               -           -         -    
 r27e   bc110e5   views               -               -           -         -         -           -      -               r27_handoff_items.rst
 r28    707c6d7   finish              -               -           -         -         -           -      -               r27_handoff_items.rst
 r28e   bc110e5   revision finish     -               +0.064      0         -         -           -      -               r27_handoff_items.rst
+r29    707c6d7   finish (ECO again)  -               -           -         -         -           -      -               r27_handoff_items.rst
+r29e   bc110e5   revision fill       -               -           -         -         -           -      -               r27_handoff_items.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r27 and r28
 are hand-off runs on copies of r25's build folder: r27 wrote and read back
 the views with check tables, r28 the scan records, whose revision timing is
-the ECO timing step's and equals r25's. r26 is the
+the ECO timing step's and equals r25's, and r29 rebuilt the ECO steps with
+one copy of legalization and rerouting, every database at its old digest.
+r26 is the
 release run: ``make signoff-base`` and ``make signoff-eco`` of commit
 5ad96bf on the databases of r16 (r26) and r25 (r26e), which the flow of that
 commit found up to date; both gave SIGNOFF PASS. Release 1.0 is built from

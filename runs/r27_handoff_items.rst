@@ -109,6 +109,42 @@ FLOATING list, a missing chain and a missing flop. ``make views``,
 r29 Folded ECO steps
 ====================
 
-The result of folding the copies of legalization and rerouting in eco.tcl
-and eco_min_length.tcl into the procs of flow/lib/eco_reroute.tcl follows
-below.
+eco.tcl and eco_min_length.tcl carried their own copies of the
+legalization and rerouting steps of flow/lib/eco_reroute.tcl. Their copies
+also released every net whose pins the edit had changed (pin swaps and
+removed buffers move no cell), and the revision's edit the nets that its pin
+moves left, so eco_release_wires takes the nets' pins from before the edit
+and a list of further nets as optional arguments. eco_final.tcl and the
+revision's repair call it as before. A comparison of the new proc with the
+three old versions on 300 generated netlists released the same wires in the
+same order, and two broken versions of the proc were caught.
+
+``make finish`` and ``make eco-revision`` at commit f488d8d rebuilt the
+base's ECO rounds, its last round and finishing, and the revision's edit,
+repair, last sizing and fill. Every database kept its digest, as given in
+the following table, and the counts of nets routed again equal r16's and
+r25's logs.
+
+=================================================  ================
+Database                                           sha256, first 16
+=================================================  ================
+base 5_4_eco_1.odb                                 2ec16edbd48b6ae1
+base 5_4_eco_2.odb                                 615d62347ec5f73b
+base 5_4_eco_3.odb                                 e9974afe4a4e1fcd
+base 5_4_eco_4.odb, 5_route.odb, 6_1_fill.odb      67efebbfa0e34802
+base 6_final.odb                                   b0d9a5dff3ba48fa
+revision 5_5_edit.odb                              c0a08f0ca50bfa39
+revision 5_6_repair.odb                            7bdaf74c6ef076eb
+revision 5_route.odb, 6_1_fill.odb                 bae3f4f817823143
+=================================================  ================
+
+The three rounds took 70 minutes, the last round 15, the base's finishing
+16, the revision's edit 44, its repair 59 and its last sizing 12, beside
+other runs.
+
+The base's 6_final.def kept its digest, and its GDS differs from r16's only
+in the 275 date records of the file and cell headers. The revision's
+finishing stopped in its final report when the run was ended, so its
+6_final.odb, GDS and timing steps were not rebuilt in r29. The folded
+scripts now source eco_reroute.tcl, which joined the digests of the eco
+stage and of the revision's edit.
