@@ -112,8 +112,10 @@ eco-synth:
 	$(MAKE) --no-print-directory eco-rtl || exit 1; \
 	files="$$(ls $(ECO_WORK)/rtl/*.sv | sort | tr '\n' ' ')"; \
 	test -n "$$files" || { echo "eco-synth: no patched RTL in $(ECO_WORK)/rtl"; exit 1; }; \
+	echo "eco-synth: synthesis from $$($(NOW))"; \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) VERILOG_FILES="$$files" do-yosys-canonicalize do-yosys || exit 1; \
-	echo $$digest > $(ECO_WORK)/synth.sha256
+	echo $$digest > $(ECO_WORK)/synth.sha256; \
+	echo "eco-synth: done at $$($(NOW))"
 
 # The ECO starts from a copy of the base's final database. The edit's result
 # is kept as 5_5_edit.odb with its extraction, and a repair with those wires
@@ -132,6 +134,7 @@ eco-revision: finish eco-synth
 	  echo "eco-revision: the edit is up to date"; \
 	else \
 	  rm -f $(ECO_WORK)/edit.sha256 $(ECO_RESULTS)/5_5_edit.odb; \
+	  echo "eco-revision: edit from $$($(NOW))"; \
 	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_3_base.odb && \
 	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length.tcl RUN_LOG_NAME_STEM=5_5_min_length \
@@ -146,20 +149,25 @@ eco-revision: finish eco-synth
 	  echo "eco-revision is up to date"; exit 0; \
 	fi; \
 	rm -f $(ECO_WORK)/revision.sha256 $(ECO_RESULTS)/6_final.gds; \
+	echo "eco-revision: repair from $$($(NOW))"; \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_6_min_length_repair && \
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb && \
+	echo "eco-revision: last sizing from $$($(NOW))" && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
 	  RUN_LOG_NAME_STEM=5_7_min_length_final && \
+	echo "eco-revision: finishing from $$($(NOW))" && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/scan_records.tcl RUN_LOG_NAME_STEM=6_scan_records && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-gds || exit 1; \
+	echo "eco-revision: timing from $$($(NOW))"; \
 	for corner in slow typ fast; do \
 	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_timing.tcl \
 	    RUN_LOG_NAME_STEM=5_5_min_length_timing_$$corner ECO_TIMING_CORNER=$$corner > /dev/null || exit 1; \
 	  grep '^ECO min length timing' $(ECO_WORK)/logs/ihp-sg13g2/edgel_linker/$(ECO_VARIANT)/5_5_min_length_timing_$$corner.log; \
 	done; \
-	echo $$digest > $(ECO_WORK)/revision.sha256
+	echo $$digest > $(ECO_WORK)/revision.sha256; \
+	echo "eco-revision: done at $$($(NOW))"
 
 # ============================================================================
 # Verification
