@@ -228,13 +228,15 @@ SIGNOFF_RECORD ?=
 
 # Both revisions. The base's sign-off runs beside the revision's build, which
 # needs only the base's GDS, and the revision's sign-off follows. The flow
-# takes NUM_CORES threads and a sign-off NUM_JOBS cores, so two job slots are
-# used only where both fit on the machine's cores.
+# takes NUM_CORES threads and the base's sign-off NUM_JOBS cores, so two job
+# slots are used only where both fit on the machine's cores. The revision's
+# sign-off starts when its build is done and takes the build's cores
+# (ECO_JOBS), since its drc decks are the longest step left.
 NPROC         := $(shell nproc)
 SIGNOFF_SLOTS  = $(shell [ $$(( $(NUM_CORES) + $(NUM_JOBS) )) -le $(NPROC) ] && echo 2 || echo 1)
 
 signoff:
-	@echo "signoff: job slots $(SIGNOFF_SLOTS), flow threads $(NUM_CORES), sign-off cores $(NUM_JOBS), machine cores $(NPROC)"
+	@echo "signoff: job slots $(SIGNOFF_SLOTS), flow threads $(NUM_CORES), sign-off cores $(NUM_JOBS) and $(ECO_JOBS), machine cores $(NPROC)"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) signoff-base signoff-eco
 
 NOW = date -u '+%F %T UTC'
@@ -255,16 +257,18 @@ signoff-base: finish cases
 # The revision's named leaves may hold the kit's limit of 8 sinks, which the
 # base's six leave room for (datasheet, section 7.3). The reset check runs on
 # the RTL and is the base's.
+ECO_JOBS ?= $(NUM_CORES)
+
 signoff-eco: eco-revision cases
 	status=0; \
 	echo "signoff-eco: sign-off from $$($(NOW))"; \
-	signoff run signoff/edgel_linker_eco.toml -j $(NUM_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/edgel_linker_eco.toml -j $(ECO_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	echo "signoff-eco: own checks from $$($(NOW))"; \
 	python3 scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb --leaf-sinks 8 || status=1; \
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift-eco || status=1; \
 	for corner in slow typ fast; do \
 	  FLOW_HOME=$(FLOW_HOME) LOOP_ODB=$(ECO_RESULTS)/6_final.odb LOOP_SPEF=$(ECO_RESULTS)/5_5_min_length_$$corner.spef \
-	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(NUM_JOBS) scripts/loop_slack.tcl \
+	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(ECO_JOBS) scripts/loop_slack.tcl \
 	    > $(WORK_HOME)/loop-slack-eco-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-eco-$$corner.log; status=1; }; \
 	  grep '^segment loop' $(WORK_HOME)/loop-slack-eco-$$corner.log || status=1; \
 	done; \
