@@ -50,9 +50,17 @@ r28    707c6d7   finish              -               -           -         -    
 r28e   bc110e5   revision finish     -               +0.064      0         -         -           -      -               r27_handoff_items.rst
 r29    707c6d7   finish (ECO again)  -               -           -         -         -           -      -               r27_handoff_items.rst
 r29e   bc110e5   revision fill       -               -           -         -         -           -      -               r27_handoff_items.rst
+r30    707c6d7   make signoff        68,516          +0.054      0         +0.056    0           0      1,262,763       r30_release_signoff.rst
+r30e   bc110e5   revision sign-off   68,955          +0.0644     -         -         -           -      -               r30_release_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r27 and r28
+A star marks a run on working files just before that commit. r30 is the
+release 1.1 run: one ``make signoff SIGNOFF_RECORD=--record`` of commit
+65ed3c9 from an empty build folder, alone on the machine, which built and
+signed off the base (r30) and the minimum-length revision (r30e); its
+databases have the digests of r12, r16 and r25. Its figures are the
+sign-off command's, hold at func fast, and its overflow is global
+routing's. r27 and r28
 are hand-off runs on copies of r25's build folder: r27 wrote and read back
 the views with check tables, r28 the scan records, whose revision timing is
 the ECO timing step's and equals r25's, and r29 rebuilt the ECO steps with
