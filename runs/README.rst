@@ -51,7 +51,7 @@ r28e   bc110e5   revision finish     -               +0.064      0         -    
 r29    707c6d7   finish (ECO again)  -               -           -         -         -           -      -               r27_handoff_items.rst
 r29e   bc110e5   revision fill       -               -           -         -         -           -      -               r27_handoff_items.rst
 r30    707c6d7   make signoff        68,516          +0.054      0         +0.056    0           0      1,262,763       r30_release_signoff.rst
-r30e   bc110e5   revision sign-off   68,955          +0.0644     -         -         -           -      -               r30_release_signoff.rst
+r30e   bc110e5   make signoff        68,955          +0.0644     0         +0.056    -           0      1,267,023       r30_release_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r30 is the

@@ -17,8 +17,8 @@ by itself, as its first line says::
 
     signoff: job slots 2, flow threads 8, sign-off cores 4 and 8, machine cores 15
 
-It started at 02:25:26 UTC. When this record was written, the base had
-passed and the revision's sign-off, started at 07:39:28, was still running.
+It started at 02:25:26 UTC and make exited 0 at 09:34:21 UTC, after
+428 (7 h 09 min) minutes.
 
 Stages
 ======
@@ -49,7 +49,8 @@ Revision repair                          06:11:17    07:12:43    61.4
 Revision last sizing                     07:12:43    07:26:05    13.4
 Revision finishing, scan records, GDS    07:26:05    07:36:12    10.1
 Revision timing step                     07:36:12    07:39:28    3.3
-Revision sign-off command (8 jobs)       07:39:28    running     -
+Revision sign-off command (8 jobs)       07:39:28    09:29:08    109.7
+Revision own checks and segment loop     09:29:08    09:34:21    5.2
 =======================================  ==========  ==========  ==========
 
 Base stage databases
@@ -156,8 +157,52 @@ fast      +5.159       +1.106
 Minimum-length revision sign-off
 ================================
 
-The revision's sign-off (``signoff run signoff/edgel_linker_eco.toml -j 8
---record``) had not ended when this record was written.
+``make signoff-eco`` ran the sign-off command with eight jobs
+(``ECO_JOBS``) from 07:39:28 to 09:29:08 (110 minutes; its drc check alone
+6,556 s), alone once the base's half had ended at 07:31, and its own checks
+from 09:29:08 to 09:34:21. Its verdict::
+
+    SIGNOFF PASS edgel_linker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Nothing was pending, and runs/signoff.csv did not change, so the
+revision's 15 recorded figures equal r26's row. The own checks passed: the
+clock leaf check at the kit's limit (264 named leaves of 1 to 8 sinks), the
+scan shift of all eight chains with the DEF records, and the segment loop
+report.
+
+==========  ========  ===========  ==========  ===========  ==========  ==========
+Mode        Corner    Setup WNS    Setup TNS   Hold WNS     Hold TNS    Removal
+==========  ========  ===========  ==========  ===========  ==========  ==========
+func        slow      +0.0644      0           +0.1232      0           +1.320
+func        typical   +2.5633      0           +0.0897      0           +0.781
+func        fast      +2.9452      0           +0.0559      0           +0.476
+shift       slow      +5.8768      0           +0.3283      0           +0.459
+shift       typical   +6.7548      0           +0.1883      0           +0.216
+shift       fast      +7.2123      0           +0.0966      0           +0.104
+==========  ========  ===========  ==========  ===========  ==========  ==========
+
+The table equals r26's. Other figures: cells_added 145 (at most 150) and
+cells_moved 47 (at most 300), no cell removed; frozen passed 8 of 8 items
+against the base's database; largest clock pin slew 127.25 ps at typical
+(at most 150), at u_chainer.strip_split_tol_length[1]; port skew 0.470 ns;
+no slew, capacitance, fanout or antenna miss; lvs compared 319,451
+instances, 87,336 nets and 73 ports; drc, routing, equiv, gatesim (24 of
+24) and rtl passed; static drop 0.197% on VDD (2.36 mV) and 0.317% on VSS
+(3.80 mV); power 98.09 mW at typical; standard-cell area 1,267,023 um2 in
+87,092 placed cells, 68,955 logic cells and 7,468 registers; bench 16 of 16
+items, among them ``min_length`` with its queued part at 9.8 ns; line
+coverage 98.8% and branch coverage 97.3%; mutants 86.7% of 30 and 80% of 20
+in control, the same eight survivors.
+
+Segment loop (ns), equal to r26's:
+
+========  ===========  ===========
+Corner    Setup        Hold
+========  ===========  ===========
+slow      +0.285       +3.152
+typical   +3.337       +1.845
+fast      +5.025       +1.113
+========  ===========  ===========
 
 What r30 does not show
 ======================
@@ -167,4 +212,9 @@ What r30 does not show
   on r30's databases. The committed integration notes give r16's and r26's
   figures, and the databases they describe have the same digests.
 - CI's short runs were not part of r30; CI runs on its own machine.
-- The revision's verdict, which this record does not yet give.
+- A run that ends within a session's first six hours: r30 took 7 h 09 min
+  on this machine, where the same stages had taken 5 h 22 min in an
+  earlier measurement on a machine of the same kind. Every stage was
+  slower here, most of all those beside another job (the revision's edit
+  43 minutes against 24, its repair 61 against 37; the base's drc check
+  6,905 s against 4,606 s).
