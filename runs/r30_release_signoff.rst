@@ -18,7 +18,7 @@ by itself, as its first line says::
     signoff: job slots 2, flow threads 8, sign-off cores 4 and 8, machine cores 15
 
 It started at 02:25:26 UTC and make exited 0 at 09:34:21 UTC, after
-428 (7 h 09 min) minutes.
+428 minutes (7 h 09 min).
 
 Stages
 ======
@@ -211,7 +211,9 @@ What r30 does not show
   views, so ``make views``, ``make views-eco`` and their checks were not run
   on r30's databases. The committed integration notes give r16's and r26's
   figures, and the databases they describe have the same digests.
-- CI's short runs were not part of r30; CI runs on its own machine.
+- ``.ci/run`` was not part of r30. Its last run on this machine was a
+  clean clone of commit 8f1c671, which passed; the later commits change only
+  the sign-off targets and documents.
 - A run that ends within a session's first six hours: r30 took 7 h 09 min
   on this machine, where the same stages had taken 5 h 22 min in an
   earlier measurement on a machine of the same kind. Every stage was
