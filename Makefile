@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
-.PHONY: all cases bench assert-bench function synth floorplan place cts route eco eco_final finish check-floorplan \
+.PHONY: all cases bench assert-bench function synth floorplan place_gp place cts route eco eco_final finish check-floorplan \
         check-clock-tree scan-shift loop-slack views eco-synth eco-revision reset-xcheck early signoff signoff-base \
         signoff-eco ci ci-steps clean
 
@@ -32,11 +32,12 @@ NUM_CORES ?= 8
 STAGE = python3 scripts/flow_stage.py --results $(RESULTS) --stamps $(WORK_HOME)/stamps --threads $(NUM_CORES)
 
 # The flow's own make runs its steps in order, so it gets no job slots of ours
-synth floorplan place cts route eco eco_final finish:
+synth floorplan place_gp place cts route eco eco_final finish:
 	MAKEFLAGS= MFLAGS= $(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
 
-check-floorplan: place
-	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS)
+# CI holds the global placement to the plan, once the chains are stitched
+check-floorplan: place_gp
+	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) --placed 3_3_place_gp.odb
 
 check-clock-tree: cts
 	python3 scripts/check_clock_tree.py $(RESULTS)/4_cts.odb
@@ -219,8 +220,8 @@ eco-rtl:
 	! grep -Eiq 'offset|fuzz|reject|fail' $(ECO_PATCH_LOG)
 	! ls $(ECO_RTL)/*.rej $(ECO_RTL)/*.orig 2> /dev/null
 
-early: place
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+early: place_gp
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
 
 # The whole sign-off of the level, from a clean build folder to GDS, with the
 # project's own checks of what the command does not measure
@@ -279,12 +280,13 @@ signoff-eco: eco-revision cases
 # Continuous integration
 # ============================================================================
 
-# The function checks and the reset check run beside the flow: synthesis
-# maps on one core for about 16 minutes, while the mutants take four.
+# The function checks and the reset check run beside the flow, which stops
+# at global placement: synthesis maps on one core for about 16 minutes, while
+# the mutants take four.
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-steps
 
-ci-steps: function assert-bench reset-xcheck place early check-floorplan
+ci-steps: function assert-bench reset-xcheck place_gp early check-floorplan
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

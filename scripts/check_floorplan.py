@@ -92,6 +92,22 @@ def load(path):
     return db.getChip().getBlock()
 
 
+def load_legalized(path):
+    """The design of a database after a detailed placement in this session, which is not written."""
+    from openroad import Design, Tech
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL  no database at {path}")
+    # The technology must outlive the design
+    global session
+    session = (Tech(),)
+    design = Design(session[0])
+    session += (design,)
+    design.readDb(path)
+    design.evalTclString("detailed_placement")
+    design.evalTclString("check_placement")
+    return design.getBlock()
+
+
 def find_srams(block):
     srams = {}
     for group, master, prefix in SRAM_GROUPS:
@@ -139,7 +155,7 @@ def check_utilization(block, dbu):
     print(f"      core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um")
 
 
-def check_srams(block, dbu):
+def check_srams(block, legal, dbu):
     srams = find_srams(block)
     check(len(srams) == 14 and len([i for i in block.getInsts() if i.getMaster().isBlock()]) == 14,
           f"14 SRAMs found by master and hierarchy: {sorted(srams)}")
@@ -156,10 +172,11 @@ def check_srams(block, dbu):
                 min(core[2], box[2] + halo), min(core[3], box[3] + halo))
         check(not any(overlaps(row, keep) for row in rows),
               f"{name} {inst.getName()} has no row within {HALO_UM} um")
-        intruders = [cell.getName() for cell in block.getInsts()
+        intruders = [cell.getName() for cell in legal.getInsts()
                      if not cell.getMaster().isBlock() and cell.isPlaced()
                      and overlaps(rect(cell.getBBox()), keep)]
-        check(not intruders, f"{name} keeps cells {HALO_UM} um away ({len(intruders)} inside)")
+        check(not intruders, f"{name} keeps cells {HALO_UM} um away ({len(intruders)} inside"
+              f"{' after legalization' if legal is not block else ''})")
 
     for name in NORTH_ROW + SOUTH_ROW:
         inst = srams[name]
@@ -281,15 +298,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--results", required=True, help="the flow's results folder")
+    parser.add_argument("--placed", default="3_place.odb", help="placed database in that folder")
+    parser.add_argument("--legalize", action="store_true",
+                        help="judge the keep-outs after a detailed placement of a global placement")
     options = parser.parse_args()
+
+    legal = load_legalized(os.path.join(options.results, options.placed)) if options.legalize else None
 
     settings = flow_settings(options.config, ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"])
     floorplan = load(os.path.join(options.results, "2_floorplan.odb"))
     dbu = floorplan.getDbUnitsPerMicron()
     check_utilization(floorplan, dbu)
 
-    placed = load(os.path.join(options.results, "3_place.odb"))
-    check_srams(placed, dbu)
+    placed = load(os.path.join(options.results, options.placed))
+    check_srams(placed, legal or placed, dbu)
     check_pins(placed, dbu)
     check_scan(placed)
     check_layers(placed, settings)

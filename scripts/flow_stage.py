@@ -26,7 +26,9 @@ STAGES = [
      ["rtl/*.sv"], ["", "Sources and views", "Synthesis"]),
     ("floorplan", ["do-floorplan"], "2_floorplan.odb",
      ["flow/constraints/*.sdc", "flow/lib/setup.tcl", "flow/lib/floorplan.tcl", "flow/lib/pdn.tcl", "flow/lib/scan.tcl"], ["Floorplan"]),
-    ("place", ["do-place"], "3_place.odb",
+    ("place_gp", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb",
+     ["flow/lib/scan.tcl"], ["Placement"]),
+    ("place", ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb",
      ["flow/lib/scan.tcl"], ["Placement"]),
     ("cts", ["do-cts"], "4_cts.odb",
      ["flow/lib/clock_prepare.tcl", "flow/lib/clock.tcl", "flow/lib/leaf_groups.tcl"], ["Clock tree"]),
@@ -53,6 +55,11 @@ STAGES = [
                 ["do-gds"]], "6_final.gds",
      ["flow/lib/scan_records.tcl"], ["Finishing"]),
 ]
+
+# Global placement is the first part of the placement stage, so that CI can
+# stop once the chains are stitched. A part has its stage's inputs and digest
+# and passes nothing on, and the stage goes on from the part's database.
+PARTS = {"place_gp": "place"}
 
 CONFIG = "flow/config.mk"
 
@@ -108,27 +115,40 @@ def main():
     sections = config_sections(CONFIG)
     os.makedirs(args.stamps, exist_ok=True)
 
+    digests = {}
     previous = ""
     for name, targets, result, patterns, titles in STAGES:
-        digest = stage_digest(previous, patterns, titles, sections, args.threads)
-        previous = digest
-        stamp = os.path.join(args.stamps, name + ".sha256")
-        recorded = open(stamp).read().strip() if os.path.exists(stamp) else ""
-        done = os.path.exists(os.path.join(args.results, result))
-        if recorded == digest and done:
+        digests[name] = stage_digest(previous, patterns, titles, sections, args.threads)
+        if name not in PARTS:
+            previous = digests[name]
+    results = {stage[0]: stage[2] for stage in STAGES}
+
+    def stamp_of(name):
+        return os.path.join(args.stamps, name + ".sha256")
+
+    def current(name):
+        recorded = open(stamp_of(name)).read().strip() if os.path.exists(stamp_of(name)) else ""
+        return recorded == digests[name] and os.path.exists(os.path.join(args.results, results[name]))
+
+    for name, targets, result, patterns, titles in STAGES:
+        whole = PARTS.get(name)
+        done = current(name) or (whole is not None and current(whole)
+                                 and os.path.exists(os.path.join(args.results, result)))
+        if done:
             print(f"flow_stage: {name} is up to date")
         else:
             start = time.time()
             print(f"flow_stage: running {name} from {clock(start)}", flush=True)
-            if os.path.exists(stamp):
-                os.remove(stamp)
+            for stale in [name] + ([whole] if whole else []):
+                if os.path.exists(stamp_of(stale)):
+                    os.remove(stamp_of(stale))
             calls = targets if isinstance(targets[0], list) else [targets]
             for call in calls:
                 subprocess.run(command + call, check=True)
             if not os.path.exists(os.path.join(args.results, result)):
                 sys.exit(f"flow_stage: {name} left no {result}")
-            with open(stamp, "w") as handle:
-                handle.write(digest + "\n")
+            with open(stamp_of(name), "w") as handle:
+                handle.write(digests[name] + "\n")
             end = time.time()
             print(f"flow_stage: {name} done at {clock(end)} after {(end - start) / 60:.1f} min", flush=True)
         if name == args.stage:
