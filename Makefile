@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
 
 .PHONY: all cases bench assert-bench function synth floorplan place_gp place cts route eco eco_final finish check-floorplan \
-        check-clock-tree scan-shift loop-slack views eco-synth eco-revision reset-xcheck early signoff signoff-base \
+        check-clock-tree scan-shift loop-slack placement-timing views eco-synth eco-revision reset-xcheck early signoff signoff-base \
         signoff-eco ci ci-steps clean
 
 all: finish
@@ -37,7 +37,7 @@ synth floorplan place_gp place cts route eco eco_final finish:
 
 # CI holds the global placement to the plan, once the chains are stitched
 check-floorplan: place_gp
-	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) --placed 3_3_place_gp.odb
+	python3 scripts/check_floorplan.py --config flow/config.mk --results $(RESULTS) --placed 3_3_place_gp.odb --legalize
 
 check-clock-tree: cts
 	python3 scripts/check_clock_tree.py $(RESULTS)/4_cts.odb
@@ -54,6 +54,21 @@ loop-slack: finish
 	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(LOOP_THREADS) scripts/loop_slack.tcl \
 	    > $(WORK_HOME)/loop-slack-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-$$corner.log; exit 1; }; \
 	  grep '^segment loop' $(WORK_HOME)/loop-slack-$$corner.log; \
+	done
+
+# Setup of the placed design in each mode at slow. Only func is held to the
+# placement limit of 5% of the core_clk period, which the repairs after the
+# tree take back. The flow's own reports time scan_en against the func period
+# as well, and the flow mode repeats that reading.
+PLACE_WNS_LIMIT ?= -0.42
+
+placement-timing: place
+	for mode in func shift flow; do \
+	  limit=$$([ $$mode = func ] && echo PLACE_WNS_LIMIT=$(PLACE_WNS_LIMIT)); \
+	  env $$limit FLOW_HOME=$(FLOW_HOME) PLACE_ODB=$(RESULTS)/3_place.odb PLACE_MODE=$$mode PLACE_CORNER=slow \
+	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/placement_timing.tcl \
+	    > $(WORK_HOME)/placement-timing-$$mode.log 2>&1 || { tail -5 $(WORK_HOME)/placement-timing-$$mode.log; exit 1; }; \
+	  grep '^placement timing' $(WORK_HOME)/placement-timing-$$mode.log; \
 	done
 
 # Hand-off views of whatever final database the build folder holds, so that a
