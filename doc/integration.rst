@@ -402,4 +402,13 @@ Power on the workload, typical         97.7 mW                  98.1 mW
 The revision's new flops lengthen two chains: chain 1 holds 1,056 flops and
 chain 7 1,051, and the other chains are as in section 7. The antenna diodes
 count is that of scripts/revision_picture.py, which marks the added, moved
-and resized cells on doc/layout_revision.png.
+and resized cells on doc/layout_revision.png, shown below.
+
+.. image:: layout_revision.png
+   :width: 600
+
+The picture shows the minimum-length revision (run r25) with the cells that
+its ECO added (red), the antenna diodes it added (orange), the base cells it
+moved (blue) and those it resized in place (green), each drawn as a 14 um
+square. The grey blocks are the SRAMs. ``make revision-picture`` writes it
+from the final DEFs of both revisions.

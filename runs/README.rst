@@ -52,9 +52,16 @@ r29    707c6d7   finish (ECO again)  -               -           -         -    
 r29e   bc110e5   revision fill       -               -           -         -         -           -      -               r27_handoff_items.rst
 r30    707c6d7   make signoff        68,516          +0.054      0         +0.056    0           0      1,262,763       r30_release_signoff.rst
 r30e   bc110e5   make signoff        68,955          +0.0644     0         +0.056    -           0      1,267,023       r30_release_signoff.rst
+r31    707c6d7   placement reading   -               -0.046      -0.046    -         -           -      -               r31_placement_reading.rst
+r32a   707c6d7   CI, global place    68,516          -           -         -         -           -      -               r32_ci_global_placement.rst
+r32    707c6d7   CI, global place    68,516          -           -         -         -           -      -               r32_ci_global_placement.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r30 is the
+A star marks a run on working files just before that commit. r32a and r32
+are CI runs from clean clones with the flow stopped at global placement;
+r32a failed the floorplan check and r32 passed. r31 reads setup of r30's
+placement database in each mode, and its figures are those of ``func`` at
+slow. r30 is the
 release 1.1 run: one ``make signoff SIGNOFF_RECORD=--record`` of commit
 65ed3c9 from an empty build folder, alone on the machine, which built and
 signed off the base (r30) and the minimum-length revision (r30e); its
@@ -96,3 +103,268 @@ DRC count is that of the sign-off decks that had finished when it was
 recorded (runs/r06_first_full_pass.rst). Cells are
 logic cells after synthesis, without the buffers that ABC inserts
 and the flow removes. r02's area is at global placement, after buffering.
+
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit 5ad96bf: the base revision (RTL of commit
+707c6d7) and the minimum-length revision (the base's RTL with
+eco/min_length.patch, built by an ECO on the base's routed database). Both
+are signed off. Run r26 ran ``make signoff-base`` and ``make signoff-eco`` of
+that commit with ``SIGNOFF_RECORD=--record`` (runs/r26_release_signoff.rst):
+
+- the base, on run r16's database: SIGNOFF PASS, 29 checks passed, and
+  the own checks (floorplan, clock leaves, scan shift, reset) passed;
+- the minimum-length revision, on run r25's database: SIGNOFF PASS, 30
+  checks passed, and the own checks (clock leaves at the revision's limit,
+  scan shift) passed.
+
+Nothing is pending. The databases were not built from an empty build folder
+in that run: ``make`` of commit 5ad96bf found every stage of both up to date
+in folders that earlier runs had filled from committed files (r12, r14, r16
+for the base, r24 and r25 for the revision), and the sign-off ran on them.
+r25's last step was run by a script with the target's own commands on a
+copy of r24's folder, and its stamp written with the target's digest.
+The single ``make signoff`` from an empty build folder that the release
+asks for was not run. Its stage times, measured beside other runs, added
+up to about nine hours against a working session of eight.
+
+Release 1.1
+-----------
+
+Release 1.1 rests on run r30 (runs/r30_release_signoff.rst): one ``make
+signoff SIGNOFF_RECORD=--record`` of commit 65ed3c9 from an empty build
+folder, with the default thread counts and nothing else on the machine. It
+started at 02:25 UTC on 26 December 2026.
+
+- The base was built to GDS in 183 minutes, every stage database at the
+  digest that runs r12 and r16 recorded, and its sign-off gave SIGNOFF
+  PASS, 29 checks passed, with the own checks (floorplan, clock leaves,
+  scan shift, reset, segment loop) passing, at 5 h 06 min into the run.
+- The minimum-length revision was built beside the base's sign-off in 131
+  minutes (edit, repair, last sizing, finishing, timing), every database at
+  r25's digest, and its sign-off gave SIGNOFF PASS, 30 checks passed, with
+  the own checks (clock leaves at the revision's limit, scan shift, segment
+  loop) passing, 145 cells added and 47 moved.
+- ``make`` exited 0 at 09:34 UTC, after 7 h 09 min. Nothing is pending, and
+  runs/signoff.csv kept its rows, since every recorded figure equalled
+  release 1.0's.
+
+Release 1.1 is therefore signed off on run r30 of commit 65ed3c9; its
+databases are those of release 1.0 (r16 and r25), now built from committed
+files in one run.
+
+The changes that release 1.1 carries against release 1.0:
+
+- ``make signoff`` starts the base's sign-off beside the revision's build
+  by itself;
+- the datasheet and the interface give the hand-over queue as the RTL has
+  it, and the revision's bench runs the queued stage (commit 2db8b7d);
+- the timing models' checks are tables of the input transition, and both
+  view read-backs pass (run r27);
+- the final DEF's scan chain records are in shift order in both revisions,
+  and the scan shift check and the scan view compare them (run r28);
+- the ECO scripts' legalization and rerouting in one file, with every
+  rebuilt ECO database at its old digest (run r29).
+
+Closure history
+===============
+
+The RTL is frozen at commit 707c6d7, and the revision's change is
+eco/min_length.patch. The base closed on run r16 with three ECO rounds on
+the routed database and a last sizing round in a timing session of its own.
+The revision's edit on r16's database added its 38 flops and their logic;
+repairs r17 to r25 with the edit's extracted wires took it from -0.619 ns to
++0.0644 ns at func slow and cleared its clock pin slew, load and antenna
+misses (runs/r17_min_length_repair.rst).
+
+The items below are closed, each with the runs that closed it.
+
+- One ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder,
+  run alone (r30, commit 65ed3c9): SIGNOFF PASS for ``edgel_linker`` (29
+  checks) and ``edgel_linker_eco`` (30 checks), every own check passed, and
+  every stage database at the digest of r12, r16 and r25, so the release's
+  databases are rebuilt from committed files by one command.
+- Full-size RTL of every unit, with SCAN_LANES = 1, passing the bench runs
+  against the bit-exact reference model, also with the RTL's assertions
+  active. RTL freeze at 707c6d7.
+- The flow from RTL to GDS, which ``make`` repeats bit for bit (r12):
+  floorplan from 53% utilization of the placeable core, SRAMs placed by
+  query, pins by edge, the Metal5 and TopMetal1 grid, eight scan chains split
+  by clock, clock trees with the SRAM clocks about 0.5 ns early and named
+  leaves of at most six sinks, routing on Metal2 to Metal5, an ECO stage of
+  three rounds on the routed database, and a last round by sizing in a
+  timing session of its own (``eco_final``).
+- Sign-off of the base (r16, repeated at the release commit in r26, and
+  built again from an empty build folder in r30):
+  SIGNOFF PASS, with setup +0.054 ns at func slow. The last miss of r14 (-0.0098 ns) came from the ECO's own timing:
+  a net's ``set_load`` takes precedence over its extracted parasitics, so
+  the nets that a round had given their half-perimeter load stayed light for
+  the rest of that session, and the round never saw the path. The last
+  round now loads the database afresh, and eco_check.tcl times the result
+  one mode and corner a session.
+- Slew, load and fanout on every pin, hold in both modes and removal of the
+  raw resets in shift, at every corner (r13, r14, r16).
+- The reset window: the specification, the model and the RTL drop the beats
+  of the first two rx_clk edges after a release, and the bench run
+  ``reset_window`` puts a start of frame on the last dropped and the first
+  accepted edge for each reset alone and both together.
+- The four-state reset check applies each reset alone and both together,
+  each at its 40 ns minimum and at 400 ns.
+- The minimum-length revision's specification (datasheet section 11), the
+  model behind a revision switch, the RTL as eco/min_length.patch applied by
+  ``make eco-rtl``, and its bench. Every base run gives the same output on
+  both revisions, and the runs ``min_length_bounds``, ``min_length_frames``,
+  ``min_length_status`` and ``min_length_queue`` pass on the revision and
+  fail on the base. The design review holds findings E1 to E4 with their
+  runs.
+- Sign-off of the minimum-length revision (r25, in r26): SIGNOFF PASS,
+  30 checks passed, with setup +0.0644 ns at func slow, hold +0.056 ns at
+  fast, clock pin slew 127.3 ps, 145 cells added and 47 moved (goals of 150
+  and 300), and the revision's logic proved equal to its synthesis by
+  ``equiv``. The edit on r16's database failed setup (-0.619 ns), hold
+  (-0.0034 ns), load, clock pin slew and keep placement; the repairs r17 to
+  r25 with the edit's extracted wires (runs/r17_min_length_repair.rst)
+  cleared them:
+
+  - Setup: sizing left -0.036 ns (r17); repair_timing's buffering and
+    cloning took no move in the incremental session (r18, r19); cloning by
+    the script reached the estimate once buf_1 was barred (r21, r22).
+  - Clock pin slew: seven pins at 155 ps hung on a buf_4 that the base's
+    ECO had placed for one register, which the edit took for a named leaf.
+    Since r22 the repair draws the sinks of a leaf slower than 0.2 ns to
+    within 100 um of it.
+  - Load: base inv_1 and buf_1 drivers whose nets the edit loaded or
+    lengthened. Since r23 each driver above 95% of its limit takes the next
+    drive.
+  - Antenna: net26156 at the edit's or2 kept a Metal2 run of 240.9 times its
+    gate (at most 200) through three diode rounds (r22) and a full reroute
+    (r23); since r24 a buf_4 beside the pin takes the run.
+  - Setup again (r24, -0.054 ns): the router drew a base net (place27312)
+    longer, 95 to 124 fF, when it routed the repair's cells. Since r25 a last
+    sizing step on the repair's own extraction
+    (flow/lib/eco_min_length_final.tcl) follows the repair.
+- Hand-off views of the base (``make views``: GDS, abstract, netlist, SPEF
+  for each RC corner, SDC for each mode, a timing model for each mode and
+  corner, the scan chains and the clock table), written on r16's database and
+  read back by ``make check-views``, and the integration notes
+  (doc/integration.rst, with r16's figures).
+- Hand-off views of the minimum-length revision (``make views-eco``),
+  written on r25's database and read back by ``make check-views-eco``, and
+  section 8 of the integration notes with r26's figures.
+- Timing models with setup, hold, recovery and removal as tables of the
+  input transition (commit d71ee54). ``make check-views`` on r16 and
+  ``make check-views-eco`` on r25 pass every item in run r27, with every
+  input slack within 0.001 ns of the flat timing and the largest difference
+  0.007 ns at scan_out[3]. The release 1.0 models held scalars taken at an
+  ideal input edge and missed core_rst_n's recovery in shift at slow by
+  0.060 ns (r16) and 0.070 ns (r25), against a tolerance of 0.05 ns.
+- The strip latency of the bench against the model for every strip of the
+  workload (doc/handover_strip_cycles.rst): 38.1 to 41.0 cycles.
+- One copy of the ECO steps. The base's ECO rounds, its last round and
+  the revision's edit, repair and last sizing legalize and reroute through
+  the procs of flow/lib/eco_reroute.tcl (commit f488d8d). In run r29 the
+  base's ECO rounds, last round and finishing and the revision's edit,
+  repair, last sizing and fill were built again with them, and every
+  database kept its digest (base 5_4_eco_1 to 5_4_eco_4, 5_route, 6_1_fill,
+  6_final.odb and 6_final.def, revision 5_5_edit, 5_6_repair, 5_route and
+  6_1_fill), the base's GDS differing only in its dates. The revision's
+  GDS and timing steps of r29 did not finish.
+- Scan chain records in shift order. flow/lib/scan_records.tcl, run between
+  the flow's finishing and its GDS in both revisions, traces each chain
+  through the nets and writes the final DEF's SCANCHAINS section in that
+  order, after checking that the DEF equals the database's outside that
+  section. The scan shift check and the scan view writer fail when the
+  section differs from the traced chains. In run r28 (commit 2046249) every
+  stage database of both revisions kept its digest (base 6_final.odb
+  b0d9a5df, revision 550d1e79), each final DEF differed from r16's and
+  r25's only inside SCANCHAINS, each GDS only in the dates that KLayout
+  writes, and the revision's timing equalled r25's (+0.0644 ns at func
+  slow). The scan shift check passed on both new databases and failed on
+  r16's and r25's records on all eight chains. The same test now stops
+  ``make views`` at the scan view on a release 1.0 database, whose DEF holds
+  the old records.
+- The hand-over queue. The datasheet (section 6.5) and the interface
+  (section 7.1) give the outcome at each fill level as the RTL has it: two
+  closed strips wait, and a third is dropped. The revision's joined bench
+  run ``min_length`` slows core_clk to 9.8 ns in the idle gap before its
+  ``min_length_queue`` part, so a strip waits in the queue while the next
+  frame's minimum arrives. The revision passes it, and a copy of the
+  revision that hands over the frame's minimum fails it with 46 mismatches
+  (commit 2db8b7d), where at 8.474 ns it had passed (design review,
+  section 3). The revision's lock, design, bench, coverage and mutants
+  checks passed on it with the same eight survivors, and its gatesim check
+  passed all 24 items on r25's netlists (``signoff run --only``, commit
+  2db8b7d).
+- The cause of the parasitic gap (runs/r11_parasitic_correlation.rst) and of
+  the IR difference (runs/r11_ir_difference.rst).
+- The placement reading (r31). The flow's own report after detailed
+  placement in r30 read WNS -0.29 ns and TNS -5.83 ns against r08's -0.01 ns.
+  Read in each mode on r30's placement database, ``func`` gives -0.046 ns,
+  which answers the placement target of -0.42 ns, and the flow's figure
+  adds 28 scan_en endpoints that the flow mode times against the func period
+  (runs/r31_placement_reading.rst).
+
+Open items in detail
+====================
+
+The front page lists these items briefly. Each is given here in full.
+
+- The one ``make signoff`` from an empty build folder (r30) took 7 h 09 min
+  on this machine, alone, where an earlier measurement on a machine of the
+  same kind gave 5 h 22 min. Every stage was slower, most of all those
+  beside another job: the revision's edit 43 minutes against 24, its repair
+  61 against 37, the base's drc check 6,905 s against 4,606 s
+  (runs/r30_release_signoff.rst). A run of record therefore does not end
+  within a working session's first six hours here.
+- The repair before routing still judges the nets that go round an SRAM row
+  by a Steiner estimate of half their length. Global-route parasitics after
+  global route would see the detour (median ratio 1.25 against 2.03); the
+  flow's placement and routing stages do not use them yet.
+- The grid has rail ends 58 to 70 um from the nearest VSS via stack between
+  the SRAM islands. At the workload they add at most 1.2 mV, against the
+  specification's 36 mV; a TopMetal1 pitch of 37.8 um would halve them and
+  was not built.
+- The timing models' check tables take their slope from ideal input ramps
+  and their level from the SDC's own sg13g2_buf_4 drivers, which is also
+  where ``make check-views`` compares them, so that check confirms them at
+  buf_4 only. With other drivers, measured in r27 on r16 in shift at slow,
+  core_rst_n's recovery is 0.059 ns pessimistic behind sg13g2_buf_1
+  (1.37 ns transition, over the 0.05 ns tolerance) and 0.037 ns optimistic
+  behind sg13g2_buf_16, against 0.283 and 0.004 ns with the old scalars.
+  The integration notes (section 5.3) ask for flat timing of that port where
+  a chip's driver differs much. The written models differ from run to run in
+  the order of their timing groups, not in their values.
+- A reset shorter than the minimum still passes the four-state reset check,
+  because an asynchronous reset acts at once in RTL simulation; only timing
+  analysis holds the 40 ns figure.
+- Cell count. The netlist is about twice the plan's estimate, mainly the
+  splitter's distance and moment arithmetic and the merger's exact
+  total-least-squares test.
+- Eight mutants survive (r16's sign-off lists them), each changing nothing
+  at the ports: two flops without a reset that load zero during any reset of
+  legal length, a head coordinate bit that shifts the moments uniformly,
+  SRAM enables held on while idle, a write enable stuck high under a zero
+  bit mask, a decision group bit, and an abort marker that no unit acts on
+  outside a frame.
+- The merger's input FIFO never holds more than two segments in the bench,
+  so its bound of four rests on analysis (runs/r07).
+- The database's own scan chain records list each chain from scan_out back
+  to scan_in, from before the chain end reorder, and lack the revision's new
+  flops. This OpenROAD has no call that removes or rewrites a record, so
+  6_final.odb keeps them, and a DEF written again from the database carries
+  them too. The final DEF's SCANCHAINS section holds the chains in shift
+  order (Closure history, above).
+- CI takes 27 to 32 minutes here against the 20 or so that the plan asks
+  for. In r32, from a clean clone of commit 7735586 with an empty HOME, it
+  exited 0 after 26 min 38 s: synthesis 15.2 minutes (almost all in ABC, on
+  one core), floorplan 1.1, the global placement part 9.0 and the early run
+  with the floorplan check 1.3, with the function checks, the bench with
+  assertions and the reset check beside the flow for the first 8 minutes.
+  r32a's synthesis took 18.4 minutes and its global placement 10.4 on the
+  same machine. Before the flow stopped at global placement, a clean clone
+  of commit 8f1c671 with a lowered priority exited 0 in 32 minutes, and
+  earlier runs took about 50 (runs/r32_ci_global_placement.rst).
