@@ -513,6 +513,11 @@ uncertainty is 50 ps on both. The SRAM clock pins are balanced about 0.5 ns
 ahead of the flops, which gives the reads time and removes most of the SRAM
 input hold.
 
+Setup is first judged after detailed placement, in ``func`` at the slow
+corner with placement parasitics and ideal clocks. The worst slack there
+must be -0.42 ns (5% of the core_clk period) or better, which is as much as
+the repairs after the clock tree are planned to take back.
+
 7.2 Resets
 ----------
 

@@ -58,8 +58,8 @@ r32    707c6d7   CI, global place    68,516          -           -         -    
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r32a and r32
-are CI runs from clean clones with the flow stopped at global placement;
-r32a failed the floorplan check and r32 passed. r31 reads setup of r30's
+are CI runs from clean clones with the flow stopped at global placement.
+r32a failed the floorplan check, and r32 passed. r31 reads setup of r30's
 placement database in each mode, and its figures are those of ``func`` at
 slow. r30 is the
 release 1.1 run: one ``make signoff SIGNOFF_RECORD=--record`` of commit
@@ -311,8 +311,6 @@ The items below are closed, each with the runs that closed it.
 Open items in detail
 ====================
 
-The front page lists these items briefly. Each is given here in full.
-
 - The one ``make signoff`` from an empty build folder (r30) took 7 h 09 min
   on this machine, alone, where an earlier measurement on a machine of the
   same kind gave 5 h 22 min. Every stage was slower, most of all those
@@ -351,15 +349,15 @@ The front page lists these items briefly. Each is given here in full.
   bit mask, a decision group bit, and an abort marker that no unit acts on
   outside a frame.
 - The merger's input FIFO never holds more than two segments in the bench,
-  so its bound of four rests on analysis (runs/r07).
+  so its bound of four rests on analysis
+  (runs/r07_placement_registered_selects.rst).
 - The database's own scan chain records list each chain from scan_out back
   to scan_in, from before the chain end reorder, and lack the revision's new
   flops. This OpenROAD has no call that removes or rewrites a record, so
   6_final.odb keeps them, and a DEF written again from the database carries
   them too. The final DEF's SCANCHAINS section holds the chains in shift
   order (Closure history, above).
-- CI takes 27 to 32 minutes here against the 20 or so that the plan asks
-  for. In r32, from a clean clone of commit 7735586 with an empty HOME, it
+- CI takes 27 to 32 minutes here against an aim of about 20 minutes. In r32, from a clean clone of commit 7735586 with an empty HOME, it
   exited 0 after 26 min 38 s: synthesis 15.2 minutes (almost all in ABC, on
   one core), floorplan 1.1, the global placement part 9.0 and the early run
   with the floorplan check 1.3, with the function checks, the bench with

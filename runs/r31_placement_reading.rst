@@ -9,23 +9,23 @@ r31 Setup at placement in each mode
 
 Run r30 built the base from an empty build folder, and the flow's own report
 after detailed placement (3_detailed_place.rpt) read WNS -0.29 ns and TNS
--5.83 ns. The plan's target for setup at placement is WNS -0.42 ns or
-better, and run r08 had measured -0.01 ns for it. r31 reads r30's placement
+-5.83 ns. The datasheet (section 7.1) asks for a worst slack of -0.42 ns
+or better at placement, and run r08 had measured -0.01 ns for it. r31 reads r30's placement
 database (3_place.odb, SHA-1 255cda0eaa57b685d82a) with
 scripts/placement_timing.tcl in each mode at the slow corner, to find which
 reading answers the target and why the other differs. It ran as ``make
 placement-timing`` at commit 7735586 in r30's build folder, where every
 stage was up to date, so no flow step ran.
 
-Set-ups
-=======
+Method
+======
 
 The two readings use the same database kind, parasitic estimate, clocks
 and derates. They differ in the mode in which the constraints are read, as
 the following table gives.
 
 ==========================  ==================================  ==================================
-Item                        Flow's report after placement       Plan's reading (r08, and r31 func)
+Item                        Flow's report after placement       Target reading (r08, r31 func)
 ==========================  ==================================  ==================================
 Session                     flow step 3_5_place_dp              own session per mode and corner
 Constraints                 2_floorplan.sdc, written by the     flow/constraints/edgel_linker.sdc
@@ -95,15 +95,15 @@ r08, func (bb6fd19)                -0.01           -0.01            1
 Conclusion
 ==========
 
-The func reading answers the plan's target, because the target is setup of
+The func reading answers the target, because the target is setup of
 core_clk at its own period, and core_clk runs at 8.474 ns only in ``func``,
 where scan_en is held at 0. r30's placement meets it at -0.046 ns against
--0.42 ns. The flow's report differs by the 28 scan_en endpoints alone: the
-flow mode in one slow-corner session repeats the report to the last digit,
-and without those endpoints it equals the func reading. Those paths exist
-only in ``shift``, where they pass with the other shift paths (+5.860 ns
-worst slack at placement). So the written SDC and the fast corner that the
-flow also loads do not change the setup reading.
+-0.42 ns. The 28 scan_en endpoints alone make the difference. A flow-mode
+session at the slow corner alone repeats the report to its two decimals,
+and without those endpoints it equals the func reading, so neither the
+written SDC nor the fast corner that the flow also loads changes the
+reading. Those paths exist only in ``shift``, where they pass with the other
+shift paths (+5.860 ns worst slack at placement).
 
 The remaining difference from r08 is the database. r08 placed RTL bb6fd19
 with the flow of that commit, and its one failing endpoint was in the same
@@ -118,6 +118,6 @@ Check
 ``make placement-timing`` holds only the func reading to the limit
 (PLACE_WNS_LIMIT, -0.42 ns). Run with PLACE_WNS_LIMIT=-0.01, the target
 failed on the func session with "worst slack -0.046 ns is below the limit of
--0.01 ns". Not read here: the typical and fast corners and hold at
-placement, which are not placement targets, and the revision, which has no
-placement of its own.
+-0.01 ns". The typical and fast corners and hold at placement were not
+read, since they are not placement targets. The revision has no placement
+of its own.

@@ -34,9 +34,9 @@ nothing else running on the machine, on the development machine (15 cores).
 
 r32a, commit 96e759f, failed after 1,888 s. Synthesis took 18.4 minutes,
 the floorplan 1.2 and the global placement part 10.4. ``signoff run
---early`` on 3_3_place_gp.odb gave SIGNOFF PARTIAL with lock, sdc,
-constrained and exceptions passing, but the floorplan check failed every
-SRAM's cell keep-out:
+--early`` on 3_3_place_gp.odb gave SIGNOFF PARTIAL with sdc, constrained
+and exceptions passing, but the floorplan check failed every SRAM's cell
+keep-out:
 
 .. code-block:: text
 
@@ -46,10 +46,11 @@ SRAM's cell keep-out:
    14 failed
 
 The Makefile's target did not pass ``--legalize``, which the script had
-been given and tested with in the same commit. On r30's 3_3_place_gp.odb the
-script with ``--legalize`` passes every item, and with one SRAM moved 8 um
-towards its rows it fails the row and the cell keep-outs of that SRAM (98
-cells inside after legalization).
+been given and tested with in the same commit. Before that commit, the
+script with ``--legalize`` passed every item on r30's 3_3_place_gp.odb, and
+on a copy of it with one SRAM (B0) moved 8 um west towards its rows it
+failed the row and the cell keep-outs of that SRAM (98 cells inside after
+legalization).
 
 In the same clone ``make place`` then ran only the second part (6.9
 minutes), and 3_place.odb came out at r30's digest, with the stamp of
@@ -62,7 +63,7 @@ the bench with assertions, the four-state reset check, ``signoff run
 constrained and exceptions passing and placement not applicable, since this
 kit needs no taps), and the floorplan check, which printed "floorplan check
 passed" with the cell keep-outs judged after legalization. lock was not
-applicable in both clones, which have no locked limits beside them; a
+applicable in either clone, which have no locked limits beside them. A
 ``signoff run --only lock`` of the same commit in the main checkout passed
 2 of 2 items.
 
@@ -104,14 +105,15 @@ Four-state reset check, beside the flow           11:06:45-11:07:07  0.4
 Whole run                                         11:06:45-11:33:23  26.6
 ================================================  =================  =======
 
-The flow is the whole critical path, and synthesis holds more than half of
-it: ABC maps the flat netlist on one core. The checks beside the flow end
-after 8 minutes. Stopping at global placement took the detailed placement
-part out of CI, 6.9 minutes in r32a's clone. The run stays above the 20
-minutes or so that the plan aims at, and synthesis is the step that holds it,
-followed by the timing- and routability-driven global placement. r32a's
-steps were slower on the same machine (synthesis 18.4 minutes, global
-placement 10.4), so a CI run takes 27 to 32 minutes here. The last
-measurement of the old test command, a clean clone of commit 8f1c671 run
-with a lowered priority, exited 0 in 32 minutes, and synthesis had
-mapped for 16 to 25 minutes in the CI runs before it.
+The flow is the whole critical path, and synthesis holds more than half of it,
+because ABC maps the flat netlist on one core. The checks beside the flow end
+after 8 minutes. Stopping at global placement took the detailed placement part
+out of CI, 6.9 minutes in r32a's clone. The run stays above the 20 minutes or
+so that CI aims at, and synthesis is the step that holds it, followed by the
+timing- and routability-driven global placement. r32a's steps were slower on
+the same machine (synthesis 18.4 minutes, global placement 10.4), so a CI run
+takes 27 to 32 minutes here (r32a's 31.5 minutes ended at the failed floorplan
+check, beside the early run). The last measurement of the old test command, a
+clean clone of commit 8f1c671 run with a lowered priority, exited 0 in 32
+minutes, and synthesis had mapped for 16 to 25 minutes in the CI runs before
+it.
