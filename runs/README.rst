@@ -55,11 +55,12 @@ r30e   bc110e5   make signoff        68,955          +0.0644     0         +0.05
 r31    707c6d7   placement reading   -               -0.046      -0.046    -         -           -      -               r31_placement_reading.rst
 r32a   707c6d7   CI, global place    68,516          -           -         -         -           -      -               r32_ci_global_placement.rst
 r32    707c6d7   CI, global place    68,516          -           -         -         -           -      -               r32_ci_global_placement.rst
+r33    707c6d7   CI, global place    68,516          -           -         -         -           -      -               r32_ci_global_placement.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
-A star marks a run on working files just before that commit. r32a and r32
-are CI runs from clean clones with the flow stopped at global placement.
-r32a failed the floorplan check, and r32 passed. r31 reads setup of r30's
+A star marks a run on working files just before that commit. r32a, r32 and
+r33 are CI runs from clean clones with the flow stopped at global placement.
+r32a failed the floorplan check, and r32 and r33 passed. r31 reads setup of r30's
 placement database in each mode, and its figures are those of ``func`` at
 slow. r30 is the
 release 1.1 run: one ``make signoff SIGNOFF_RECORD=--record`` of commit

@@ -67,6 +67,11 @@ applicable in either clone, which have no locked limits beside them. A
 ``signoff run --only lock`` of the same commit in the main checkout passed
 2 of 2 items.
 
+r33, commit c68dbdc, which changed only documents after 7735586, passed in
+the same way after 1,629 s (27 min 9 s), with synthesis 15.1 minutes, the
+floorplan 1.1 and the global placement part 9.6, and 3_3_place_gp.odb again
+at 781090ac28725a175031.
+
 Digests
 =======
 
