@@ -137,7 +137,7 @@ placement-timing: place
 # copied or patched database is never rebuilt from the RTL first. Each timing
 # model and each clock measurement has one corner in a session of its own.
 views:
-	python3 scripts/views.py --results $(RESULTS) -- $(ORFS) NUM_CORES=$(NUM_CORES)
+	python3 scripts/views.py --results $(RESULTS) --func-period $(CORE_PERIOD) -- $(ORFS) NUM_CORES=$(NUM_CORES)
 	python3 scripts/clock_report.py --views $(RESULTS)/views --work $(WORK_HOME)/clock-report --threads $(NUM_CORES)
 
 .PHONY: check-views
@@ -151,7 +151,7 @@ check-views:
 # The same for the minimum length revision's final database
 .PHONY: views-eco check-views-eco
 views-eco:
-	python3 scripts/views.py --results $(ECO_RESULTS) --spef-stem 5_5_min_length -- $(ECO_ORFS)
+	python3 scripts/views.py --results $(ECO_RESULTS) --spef-stem 5_5_min_length --func-period $(CORE_PERIOD) -- $(ECO_ORFS)
 	python3 scripts/clock_report.py --views $(ECO_RESULTS)/views --work $(WORK_HOME)/clock-report-eco --threads $(NUM_CORES)
 
 check-views-eco:

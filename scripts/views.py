@@ -27,7 +27,8 @@ MODES   = ["func", "shift"]
 SPEF_STEM = "5_4_eco_final"
 CAP_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
-# Mode fixed in each SDC: test_mode and scan_en, and the core_clk period
+# Mode fixed in each SDC: test_mode and scan_en, and the core_clk period,
+# release 1.1's func period unless --func-period gives the grade's
 MODE_CASE   = {"func": "0", "shift": "1"}
 MODE_PERIOD = {"func": 8.474, "shift": 40.0}
 
@@ -518,9 +519,12 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--views")
     parser.add_argument("--spef-stem", default=SPEF_STEM, help="stem of the final extraction in the results folder")
+    parser.add_argument("--func-period", type=float, default=MODE_PERIOD["func"],
+                        help="core_clk period in ns that the func SDC must give")
     parser.add_argument("orfs", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     SPEF_STEM = args.spef_stem
+    MODE_PERIOD["func"] = args.func_period
 
     orfs = args.orfs[1:] if args.orfs[:1] == ["--"] else args.orfs
     if not orfs:
