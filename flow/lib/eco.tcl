@@ -69,6 +69,23 @@ if {$eco_mode eq "flow"} {
 
 set block [ord::get_db_block]
 
+# repair_design builds a net's tree from its global route in the incremental
+# session. On the 125 MHz grade's second-round database (run r39) the third
+# round's second call stopped on RSZ-0074 at _039270_, a net that no edit had
+# touched and whose guides join all three of its pins, and it stopped there
+# again after the incremental session was closed and opened anew. The call
+# then gives up on the nets it had not reached: the repairs after it go on,
+# the round's closing report shows what is left, and the last sizing round
+# and sign-off time the result. Any other error stops the round.
+proc eco_repair_design {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO: repair_design stopped on RSZ-0074 ($message); the repairs after it go on"
+  }
+}
+
 # Worst slack of one corner, from a report of that corner alone
 proc corner_slack {corner path_delay} {
   sta::redirect_string_begin
@@ -245,7 +262,7 @@ if {$eco_mode eq "shift"} {
   # without wire until the router draws it
   set_dont_use [get_lib_cells */sg13g2_buf_1]
 
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  eco_repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 
   # Wire load of the nets that the repair made
@@ -274,7 +291,7 @@ if {$eco_mode eq "shift"} {
   }
   puts "ECO: $loaded_nets changed nets carry their half-perimeter wire load"
 
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  eco_repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
