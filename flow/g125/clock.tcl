@@ -176,6 +176,8 @@ set limit_dbu [ord::microns_to_dbu $move_limit_um]
 # Sinks that the tree builder left on a net that also feeds tree buffers move
 # to a nearby leaf first, for the same reason.
 set lifted 0
+set sink_buffers 0
+set db [ord::get_db]
 foreach net $leaf_nets {
   if {[dict get $pure_leaf [$net getName]]} {
     continue
@@ -187,7 +189,27 @@ foreach net $leaf_nets {
     }
     lassign [nearest_free_leaf $inst $net $leaf_nets $domain $pure_leaf $leaf_limit $limit_dbu] best distance
     if {$best eq "NULL"} {
-      puts [format "Sink left on a branch net: %s on %s" [$inst getName] [$net getName]]
+      # No leaf nearby has room: a leaf buffer of its own beside the sink
+      # takes its slot on the branch net, so that the sink sees a short
+      # wire. r39 left ten such sinks, at up to 0.232 ns of slew at slow,
+      # for the ECO stage's second round to buffer.
+      incr sink_buffers
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "clk_sink_buffer_$sink_buffers"]
+      set buffer_net [odb::dbNet_create $block "clk_sink_buffer_${sink_buffers}_net"]
+      $buffer_net setSigType CLOCK
+      $load disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      $load connect $buffer_net
+      set box [$inst getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      lappend leaf_nets $buffer_net
+      dict set pure_leaf [$buffer_net getName] 1
+      dict set gated [$buffer_net getName] [dict get $gated [$net getName]]
+      dict set domain [$buffer_net getName] [dict get $domain [$net getName]]
+      dict set parent [$buffer_net getName] [$net getName]
+      puts [format "Sink buffered off a branch net: %s on %s" [$inst getName] [$net getName]]
       continue
     }
     $load disconnect
@@ -197,7 +219,7 @@ foreach net $leaf_nets {
             [$best getName] [ord::dbu_to_microns $distance]]
   }
 }
-puts "Sinks lifted off branch nets: $lifted"
+puts "Sinks lifted off branch nets: $lifted, buffered: $sink_buffers"
 
 set moved 0
 set copies 0
@@ -313,10 +335,10 @@ foreach corner {slow fast} {
 # SRAM clock taps
 # ============================================================================
 
-# Each SRAM joins the ancestor of its nearest plain core_clk leaf whose
-# arrival at the slow corner lies nearest the registers' mean arrival less
-# its group's lead. The wire to the macro adds little, since the taps are
-# high in the tree where the buffers are large. The segment loop and the
+# Each SRAM's clock buffer joins the ancestor of its nearest plain core_clk
+# leaf whose arrival at the slow corner, with the buffer's delay and input
+# wire, lies nearest the registers' mean arrival less its group's lead. The
+# segment loop and the
 # splitter's writes end at the chain banks' and tables' pins and pay their
 # lead, while their reads have time to spare, so they take less lead than
 # the other groups (run r34).
@@ -355,6 +377,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The ancestor of an SRAM's nearest leaf, with a free slot, whose arrival
+# plus the SRAM's offset lies nearest the target. The net that already
+# drives the SRAM's clock keeps its slot.
+proc sram_tap {nearest target offset current parent block} {
+  set tap "NULL"
+  set tap_error 0
+  set net [input_net $nearest]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {$net eq $current || [llength [net_loads $net]] < 8} {
+      set arrival [get_property [get_pins "[$driver getName]/X"] arrival_max_rise]
+      set miss [expr {abs($arrival + $offset - $target)}]
+      if {$tap eq "NULL" || $miss < $tap_error} {
+        set tap $net
+        set tap_error $miss
+      }
+    }
+    set above [dict get $parent [$net getName]]
+    set net [expr {$above eq "" ? "NULL" : [$block findNet $above]}]
+  }
+  return $tap
+}
+
+# Each SRAM's clock pin has a buffer of its own beside it. A tap net high in
+# the tree spans hundreds of microns at the 300 um buffer pitch, and on r39
+# the pins of three SRAMs hung on such nets saw 0.170 to 0.177 ns of slew at
+# typical, against sign-off's 150 ps. The buffer's delay and its input wire
+# are measured once it is in, and the tap is chosen again with them.
+set sram_buffer_cell sg13g2_buf_8
+set sram_nearest [dict create]
+set sram_buffer  [dict create]
+set sram_gap [ord::microns_to_dbu 12]
 foreach inst $srams {
   set sram_target [expr {$register_mean - [sram_lead $inst $sram_leads]}]
   set clock_pin [$inst findITerm A_CLK]
@@ -371,38 +428,54 @@ foreach inst $srams {
   if {$nearest eq "NULL"} {
     error "no core_clk leaf found for [$inst getName]"
   }
-
-  set tap "NULL"
-  set tap_error 0
-  set net [input_net $nearest]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    if {[llength [net_loads $net]] < 8} {
-      set arrival [get_property [get_pins "[$driver getName]/X"] arrival_max_rise]
-      set miss [expr {abs($arrival - $sram_target)}]
-      if {$tap eq "NULL" || $miss < $tap_error} {
-        set tap $net
-        set tap_error $miss
-      }
-    }
-    set above [dict get $parent [$net getName]]
-    set net [expr {$above eq "" ? "NULL" : [$block findNet $above]}]
-  }
+  set tap [sram_tap $nearest $sram_target 0 "NULL" $parent $block]
   if {$tap eq "NULL"} {
     error "no tap net with a free slot for [$inst getName]"
   }
-  $clock_pin connect $tap
+
+  # The buffer stands outside the macro, 12 um off the edge that holds the
+  # pin; detailed placement legalizes it
+  set index [expr {[dict size $sram_buffer] + 1}]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer_cell] "clk_sram_buffer_$index"]
+  set buffer_net [odb::dbNet_create $block "clk_sram_buffer_${index}_net"]
+  $buffer_net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm X] connect $buffer_net
+  $clock_pin connect $buffer_net
+  set box [$inst getBBox]
+  set target_y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $sram_gap : [$box yMax] + $sram_gap}]
+  $buffer setLocation $pin_x $target_y
+  $buffer setPlacementStatus PLACED
+  dict set parent [$buffer_net getName] [$tap getName]
+  dict set sram_nearest [$inst getName] $nearest
+  dict set sram_buffer  [$inst getName] $buffer
   puts [format "SRAM clock tap: %-48s %-32s target %.3f ns, %.0f um from its leaf" \
           [$inst getName] [$tap getName] $sram_target [ord::dbu_to_microns $nearest_distance]]
 }
 estimate_parasitics -placement
 
 foreach inst $srams {
+  set sram_target [expr {$register_mean - [sram_lead $inst $sram_leads]}]
+  set buffer [dict get $sram_buffer [$inst getName]]
+  set tap [input_net $buffer]
+  set tap_arrival [get_property [get_pins "[[net_driver $tap] getName]/X"] arrival_max_rise]
+  set offset [expr {[get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise] - $tap_arrival}]
+  set retap [sram_tap [dict get $sram_nearest [$inst getName]] $sram_target $offset $tap $parent $block]
+  if {$retap ne $tap} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $retap
+    dict set parent [[[$buffer findITerm X] getNet] getName] [$retap getName]
+  }
+  puts [format "SRAM clock retap: %-48s %-32s buffer and wire %.3f ns" [$inst getName] [$retap getName] $offset]
+}
+global_connect
+estimate_parasitics -placement
+
+foreach inst $srams {
   set pin [get_pins "[$inst getName]/A_CLK"]
-  puts [format "SRAM clock arrival: %-48s %.3f ns" [$inst getName] [get_property $pin arrival_max_rise]]
+  puts [format "SRAM clock arrival: %-48s %.3f ns, slew %.3f ns" [$inst getName] [get_property $pin arrival_max_rise] \
+          [get_property $pin slew_max]]
 }
 
 # ============================================================================
