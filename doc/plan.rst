@@ -876,13 +876,25 @@ when the cells fill it past 53%.
 12.6 Clock tree
 ---------------
 
-The tree is built as in section 7.3 with two changes. Clock buffers stand
-every 300 um instead of 100 um, since the tree of release 1.1 had 17 or 18
-buf_16 in each register's clock path (about 3.0 ns of insertion delay at
-slow). A leaf that the tree builder hung on a long wire round the SRAM rows,
-with sinks more than 0.12 ns after the registers' mean arrival at slow, is
-retapped to a nearby branch net. The tree as built, with its insertion delay
-and skew, is given here once the grade's run of record has been made.
+The tree is built as in section 7.3 with three changes.
+
+- Clock buffers stand every 300 um instead of 100 um, since the tree of
+  release 1.1 had 17 or 18 buf_16 in each register's clock path (about
+  3.0 ns of insertion delay at slow).
+- Each SRAM's clock pin is driven by a buf_8 of its own, 12 um off the
+  macro's pin edge. The buffer's input joins the ancestor of the SRAM's
+  nearest leaf whose arrival, with the buffer and its input wire, lies
+  nearest the SRAM's target of section 12.4. A tap net high in the tree
+  spans hundreds of microns at the 300 um pitch, and without the buffers
+  three SRAM clock pins saw 0.170 to 0.177 ns of slew at typical (run r39),
+  against the 150 ps of section 7.3.
+- A register that the tree builder left on a net that also drives tree
+  buffers, with no leaf of its clock gate within 100 um that has a free
+  slot, gets a buf_4 leaf of its own beside it.
+
+Retapping the late leaves to nearby branch nets made the register skew
+worse and is not done. The tree as built, with its insertion delay and
+skew, is given here once the grade's run of record has been made.
 
 13 Design status
 ================

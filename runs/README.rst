@@ -124,12 +124,23 @@ r39    707c6d7   routed, before ECO rounds    68,516          -0.115      -0.23 
 r40    707c6d7   CI, global place, both       68,516          -           -         -         -           -      -           r40_ci_grade.rst
 r41    707c6d7   CI, global place, both       68,516          -           -         -         -           -      -           r40_ci_grade.rst
 r42    707c6d7   estimate against extraction  -               -           -         -         -           -      -           r42_parasitic_correlation_grade.rst
+r39    707c6d7   ECO round 3, stopped         68,516          -0.330      -         +0.050    -           -      -           r43_grade_eco.rst
+r43    707c6d7   finish (GDS)                 68,516          +0.0577     0         +0.0445   0           0      -           r43_grade_eco.rst
+r44    707c6d7   release 1.1 ECO, finish      68,516          -           -         -         -           -      -           r43_grade_eco.rst
 =====  ========  ===========================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 r36a's figures are the placement reading of datasheet section 7.1, with
 ideal clocks. r36b's are ``make routed-timing``'s on its routed base with
 its own extraction, as r34's, and so are r38's and r39's. r36c's and r37's are the flow's own after its
-repair on the placement estimate, with propagated clocks.
+repair on the placement estimate, with propagated clocks. The second r39
+row is its ECO stage, which stopped in the third round on RSZ-0074; its
+figures are the stage's report before that round, hold at fast. r43 is
+r39's placement with a buffer at each SRAM clock pin, built to GDS; its
+figures are the ECO stage's checks after the last sizing round, with the
+sign-off constraints, hold at func fast, and its overflow and DRC are
+global and detailed routing's. r44 ran release 1.1's ECO and finishing
+stages again on r30's routed base with the changed ECO script, and its
+databases equal r30's.
 
 Releases
 ========

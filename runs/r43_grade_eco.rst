@@ -1,0 +1,201 @@
+.. ----------------------------------------------------------------------------
+.. r43_grade_eco.rst
+.. The 125 MHz grade's ECO rounds, its SRAM clock buffers, and release 1.1's
+.. ECO stage again
+.. ----------------------------------------------------------------------------
+
+==========================================================
+r39 to r44 ECO rounds and SRAM clock buffers of the grade
+==========================================================
+
+These runs take the grade's routed base through the ECO stage on the
+routed database. r39's ECO stopped in its third round on a tool error and
+showed three SRAM clock pins above sign-off's slew limit; r43 builds the
+tree again with a buffer at each SRAM clock pin and runs the ECO stage with
+the error handled; r44 runs release 1.1's ECO and finishing stages again
+with the changed ECO script and shows that its databases keep r30's
+content. All ran with 8 threads. Timing is at core_clk 8.000 ns with 5%
+derate and the specification's uncertainty, from the ECO stage's own
+reports on its extraction (slow at max RC, fast at min RC), in the flow
+mode, where test_mode and scan_en are free, unless a line says shift.
+
+r39: ECO rounds on r39's routed base
+====================================
+
+``make GRADE=125 eco`` of commit 5397eae on r39's routed base (run r36).
+The first round times the shift mode and repairs hold alone; the second and
+third time the flow mode. The stage's report before each round gave the
+following figures (ns).
+
+======================  =============  =============  =============  ====================
+Before round            Setup slow     Hold slow      Hold fast      Clock pin slew, slow
+======================  =============  =============  =============  ====================
+1 (shift)               +13.550        -0.880         -0.480         0.233
+2                       -0.110         +0.090         +0.020         0.232
+3                       -0.330         +0.160         +0.050         0.225
+======================  =============  =============  =============  ====================
+
+Round 1 took 22 minutes and changed 89 cells. Round 2 took 23 minutes: it
+buffered the ten clock sinks that the tree builder had left on branch nets,
+moved 42 SRAM tie cells beside their pins, changed 103 cells and drew 172
+nets again. Its repair reached +0.106 ns on its own estimate, and the
+rerouted nets gave -0.330 ns at g_bank[2]'s A_MEN before round 3.
+
+Round 3 stopped after three minutes, in its second repair_design::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_254557_/Y' and net '_039270_' at grid (1170000, 1083600): found route to 1 pins, expected 2
+   Error: eco.tcl, 280 RSZ-0074
+
+A probe session repeated round 3 on the same inputs up to that call. The
+first repair had swapped pins on four nets and resized five buffers, and
+_039270_ was none of them: its three pins (a nand2_2 driver and two nor2_2
+B pins) were those of round 2, and its five guides join all three. Closing
+the incremental global routing session and opening it again did not help:
+the same call stopped on the same net again.
+
+The clock pins of three SRAMs also missed sign-off's limit of 150 ps at
+typical. A session of its own at typical on the first round's database,
+with the second round's extraction, read::
+
+   slew  0.197 u_config.pix_data[5]$_DFFE_PN0P_/CLK
+   slew  0.177 u_filter.g_row_buffer[2].u_row_buffer.u_macro/A_CLK
+   slew  0.172 g_bank[0].u_sram.u_macro/A_CLK
+   slew  0.170 u_filter.g_row_buffer[0].u_row_buffer.u_macro/A_CLK
+   over 0.150: 4
+
+The ECO stage buffers a register such as pix_data[5] (round 2 did), but it
+buffers an SRAM clock pin only above the macro's own limit of 0.5 ns at
+slow. The cause is in the grade's tree: with buffers every 300 um, each
+SRAM joins a tap net high in the tree that spans hundreds of microns, and
+the pin hangs on that wire.
+
+Fixes
+-----
+
+- The grade's clock hook (commit f08ad41) drives each SRAM clock pin from
+  a buf_8 of its own, 12 um off the macro's pin edge. The buffer's tap is
+  chosen as before, its delay and input wire are measured once it is in,
+  and the tap is chosen again with them. A register that the tree builder
+  leaves on a branch net, with no leaf within 100 um that has room, gets a
+  buf_4 leaf of its own in the tree stage instead of in the second ECO
+  round.
+- The ECO script (commit d798543): a repair_design that stops on RSZ-0074
+  no longer ends the round. The call gives up on the nets it had not
+  reached, the repairs after it go on, and the round's closing report, the
+  last sizing round and sign-off show what is left. Any other error still
+  stops the round. Release 1.1's stages digest the script, so r44 shows
+  that they give r30's databases with it.
+
+r43: SRAM clock buffers
+=======================
+
+r43 is r39 with the two fixes, commit f08ad41, from r39's placement (its
+3_place.odb and stamps copied into a build folder of its own, every stage
+before the clock tree up to date).
+
+Clock tree (5.5 minutes). The hook printed::
+
+   Sinks lifted off branch nets: 6, buffered: 9
+   Sinks moved to keep named leaves within 6: 9, leaf copies: 9
+
+The SRAM taps were chosen again with their buffers' delay and input wire
+(0.105 to 0.270 ns at slow). The SRAMs' clock arrivals at slow on the
+placement estimate were 2.317 to 2.430 ns for the chain banks and tables
+(target 2.263 ns) and 1.884 to 2.155 ns for the others (target 1.963 ns),
+with 0.038 to 0.061 ns of slew at the pins. The tree's repair ended at
++0.01 ns setup and +0.05 ns hold on the placement estimate.
+
+The project's clock report on the tree database (``make
+clock-report-cts``, placement estimate, no derate) gave the following
+insertion delays of core_clk (ns).
+
+======  =======  =======  =======  ======  =========  =========  ========
+Corner  Min      Max      Mean     Skew    SRAM min   SRAM max   All skew
+======  =======  =======  =======  ======  =========  =========  ========
+slow    2.020    2.646    2.339    0.626   1.597      2.117      1.049
+typ     1.530    2.024    1.745    0.494   1.198      1.615      0.826
+fast    1.224    1.655    1.395    0.432   0.963      1.313      0.693
+======  =======  =======  =======  ======  =========  =========  ========
+
+The register skew at slow is 0.626 ns against r39's 0.575 ns on the same
+estimate; the nine sink buffers and the SRAM buffers on higher tap nets
+account for the difference. r39's tree had the same sink buffers added
+after routing by the ECO stage.
+
+Global routing (13.2 minutes): no overflow; the repair on the fitted layer
+RC went from -2.501 ns to +0.003 ns. Detailed routing (45.6 minutes, on
+eight cores of its own): 0 violations, 0 antenna violations.
+
+ECO rounds (``make GRADE=125 eco``, 59.9 minutes)::
+
+   ECO before slow  setup WNS   13.270 ns  hold WNS   -0.890 ns      (round 1, shift)
+   ECO before clock pin slew  0.061 ns at u_config.pix_data[5]$_DFFE_PN0P_/CLK
+   ECO before slow  setup WNS   -0.220 ns  hold WNS    0.060 ns      (round 2)
+   ECO before slow  setup WNS    0.030 ns  hold WNS    0.130 ns      (round 3)
+   ECO after  slow  setup WNS    0.060 ns  hold WNS    0.130 ns
+   ECO after  fast  setup WNS    2.530 ns  hold WNS    0.050 ns
+   ECO after  slew, capacitance and fanout violations: 2
+
+The worst clock pin slew at slow is 0.061 ns after routing, where r39 had
+0.233 ns. Round 1 took 21.7 minutes (101 cells, 201 nets), round 2 21.7
+(85 cells, 124 nets, no clock sink buffered), round 3 14.4 (3 cells, 10
+nets); RSZ-0074 did not occur.
+
+The last sizing round (``make GRADE=125 finish``, 15.9 minutes) found
+nothing to size or move::
+
+   ECO final before slow  setup WNS   0.0576 ns  hold WNS   0.1261 ns
+   ECO final before fast  setup WNS   2.5336 ns  hold WNS   0.0506 ns
+   ECO final: 0 cells resized or moved, 0 nets to route again
+
+It still ran detailed routing on the unchanged design, about 8 of its 11
+minutes, and the six check sessions took 6 minutes after it. The checks of
+each mode and corner, func and shift with the sign-off constraints, read
+(ns):
+
+======  ======  =============  ===========
+Mode    Corner  Setup WNS      Hold WNS
+======  ======  =============  ===========
+func    slow    +0.0577        +0.1261
+func    typ     +2.2908        +0.0868
+func    fast    +2.7064        +0.0445
+shift   slow    +3.1349        +0.3465
+shift   typ     +3.4743        +0.1946
+shift   fast    +3.6603        +0.0445
+======  ======  =============  ===========
+
+Finishing took 6.9 minutes. The base's stages from the clock tree to GDS
+took 147 minutes (tree 5.5, global route 13.2, detailed route 45.6, ECO
+rounds 59.9, last sizing and checks 15.9, finishing 6.9), against r30's 154
+(5.0, 11.5, 48.3, 60.2, 19.5, 9.2). r43's detailed routing and ECO ran
+beside r44 on cores of their own, r30's alone. The number of ECO rounds
+after routing stays three, and the last sizing round.
+
+r44: release 1.1's ECO stage again
+==================================
+
+The ECO script that release 1.1's eco stage digests changed (commit
+d798543), so its stamp no longer matched r30's. r44 ran ``make eco
+eco_final finish`` of commit f08ad41 on a copy of r30's build folder with
+every stage up to routing kept (the ECO's, the last sizing's and
+finishing's results removed), with 8 threads on seven cores of their own,
+beside r43. The stages took 58.6, 18.1 and 8.0 minutes. The results
+against r30's, by the first 20 digits of their sha256:
+
+==============  ======================  =====
+File            r30 and r44 (sha256)    Equal
+==============  ======================  =====
+5_4_eco.odb     67efebbfa0e34802ae20    yes
+6_final.odb     b0d9a5dff3ba48fa303b    yes
+6_final.def     5e48d77c492034fe4a95    yes
+6_final.v       15099d6a7307d9555f56    yes
+6_final.gds     see below               yes
+==============  ======================  =====
+
+The GDS files differ only in the creation and access dates that the
+stream's BGNLIB and BGNSTR records carry (275 records); with those fields
+left out, both give the digest 8892daeab7d182ac09526a47694943c9ae3aa7d6.
+The new stamps of eco, eco_final and finish (412026f68d63, 6e189cb0dd11,
+e0d16e76cd31) replace r30's in its build folder, and the old ones are kept
+beside them. The revision's stages read the base's final database and GDS,
+whose content did not change, and were not run again.
