@@ -59,6 +59,81 @@ proc centre_y {inst} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# ============================================================================
+# Fanout
+# ============================================================================
+
+# With buffers every 300 um the tree builder hangs the clusters of a small
+# tree straight on its root buffer: in r43 clkbuf_0_rx_clk drove 32 leaves
+# and clkbuf_0_u_config.frame_clk 16, where the kit allows 8 on clocks too.
+# Such a net's loads go, in order of their x, to copies of its buffer on the
+# same net, at most 8 each, which adds one level under that root.
+set fanout_limit 8
+set split_count 0
+set split_queue {}
+foreach root {core_clk rx_clk} {
+  lappend split_queue [$block findNet $root]
+}
+set split_seen [dict create]
+while {[llength $split_queue]} {
+  set split_queue [lassign $split_queue net]
+  if {[dict exists $split_seen [$net getName]]} {
+    continue
+  }
+  dict set split_seen [$net getName] 1
+  set loads [net_loads $net]
+  foreach load $loads {
+    set inst [$load getInst]
+    if {[is_tree_cell $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend split_queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "clock net [$net getName] drives [llength $loads] pins, and no buffer drives it"
+  }
+  set ranked {}
+  foreach load $loads {
+    lappend ranked [list [centre_x [$load getInst]] [centre_y [$load getInst]] $load]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  if {$groups > $fanout_limit} {
+    error "clock net [$net getName] drives [llength $loads] pins, more than one level of copies can take"
+  }
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ranked [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    incr split_count
+    set copy [odb::dbInst_create $block [$driver getMaster] "clk_split_$split_count"]
+    set copy_net [odb::dbNet_create $block "clk_split_${split_count}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y load
+      $load disconnect
+      $load connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # At the centre of its loads; detailed placement legalizes it
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "Clock net split: [$net getName], [llength $loads] loads over $groups copies of [[$driver getMaster] getName]"
+}
+puts "Clock nets split: $split_count copies"
+
 # Breadth-first walk of core_clk and rx_clk. Each tree net records its parent
 # net and whether a clock gate lies above it.
 set parent [dict create]
