@@ -199,3 +199,46 @@ The new stamps of eco, eco_final and finish (412026f68d63, 6e189cb0dd11,
 e0d16e76cd31) replace r30's in its build folder, and the old ones are kept
 beside them. The revision's stages read the base's final database and GDS,
 whose content did not change, and were not run again.
+
+r43's sign-off
+==============
+
+``make GRADE=125 signoff`` of commit f08ad41 on r43's build folder, which
+it found up to date through finishing, ran the base's sign-off with four
+jobs beside the revision's build. Its electrical check failed on the
+kit's fanout limit of 8, which holds on clock nets too::
+
+   FAIL  electrical   13 of 19 items passed, 341 s
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_rx_clk/X 32 (at most 8), clkbuf_0_u_config.frame_clk/X 16 (at most 8)
+
+The same two pins fail in both modes at every corner; they are the two
+slew, capacitance and fanout violations that the ECO stage's last report
+counted and does not repair, since it leaves clock nets alone. With buffers
+every 300 um the tree builder hangs the 32 clusters of rx_clk's 181 sinks,
+and the 16 of the frame clock gate's, straight on the root buffer; release
+1.1's tree at 100 um had more levels there.
+
+r45: clock nets within the fanout limit
+=======================================
+
+The grade's clock hook (commit a7f6aca) first walks both trees and splits
+every net with more than 8 loads over copies of its buffer on the same net,
+at most 8 loads each in order of their x, each copy at the centre of its
+loads. r45 is r43 with that change, from r43's placement. The hook
+printed::
+
+   Clock net split: clknet_0_rx_clk, 32 loads over 4 copies of sg13g2_buf_16
+   Clock net split: clknet_0_u_config.frame_clk, 16 loads over 2 copies of sg13g2_buf_16
+
+The mean core_clk register arrival at slow stayed at 2.463 ns, the SRAM
+arrivals were r43's, and the tree's repair ended at +0.01 ns setup and
++0.05 ns hold on the placement estimate. ``scripts/check_clock_tree.py`` on
+the tree database passed (``clock tree check passed``), where on r43's
+tree database it had failed::
+
+   FAIL  1674 clock nets drive at most 8 sinks each (2 over, widest clknet_0_rx_clk with 32)
+
+The sign-off targets run that check on the final database only after the
+sign-off command, so r43's own checks had not reached it. Global routing
+(20.0 minutes on three cores of its own, beside r43's sign-off) had no
+overflow, and its repair on the fitted layer RC ended at +0.005 ns.
