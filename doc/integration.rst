@@ -437,8 +437,13 @@ Tree database               Mean       Register  SRAM      Skew with
 Release 1.1 (r30)           3.130      0.644     0.661     0.874
 Grade, run r36b             2.335      0.560     0.643     0.989
 Grade, run r39              2.290      0.575     0.641     0.946
+Grade, run r43              2.339      0.626     0.742     1.049
+Grade, run r45              2.339      0.589     0.742     1.049
 ==========================  =========  ========  ========  ===========
 
 The SRAM lead is the registers' mean arrival less the earliest SRAM clock
-arrival. For release 1.1 the extraction (section 4) gives arrivals 0.3 to
+arrival. From r43 on each SRAM clock pin has a buffer of its own, and r45
+keeps every clock net within 8 loads (datasheet, section 12.6); on r45's
+estimate rx_clk reaches its 181 registers 0.441 to 0.457 ns after its pin
+at slow. For release 1.1 the extraction (section 4) gives arrivals 0.3 to
 0.4 ns earlier and a register skew 0.1 ns larger than this estimate.

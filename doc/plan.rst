@@ -876,7 +876,7 @@ when the cells fill it past 53%.
 12.6 Clock tree
 ---------------
 
-The tree is built as in section 7.3 with three changes.
+The tree is built as in section 7.3 with four changes.
 
 - Clock buffers stand every 300 um instead of 100 um, since the tree of
   release 1.1 had 17 or 18 buf_16 in each register's clock path (about
@@ -891,6 +891,11 @@ The tree is built as in section 7.3 with three changes.
 - A register that the tree builder left on a net that also drives tree
   buffers, with no leaf of its clock gate within 100 um that has a free
   slot, gets a buf_4 leaf of its own beside it.
+- A clock net with more than 8 loads, the kit's fanout limit, has its
+  loads split, in order of their x, over copies of its buffer on the same
+  net, at most 8 each. At the 300 um pitch the tree builder hung the 32
+  clusters of rx_clk and the 16 of the frame clock gate straight on their
+  root buffers (run r43).
 
 Retapping the late leaves to nearby branch nets made the register skew
 worse and is not done. The tree as built, with its insertion delay and
