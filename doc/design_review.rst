@@ -240,14 +240,14 @@ the grade's constraints and its flow.
 | G1      | The grade's run of record also       | high     | ``make GRADE=125 signoff`` builds    | the grade's run of record from | The target and its build   |
 |         | rebuilds release 1.1. Run r30 took 7 |          | and signs off only the grade's two   | an empty build folder, with    | folder exist. The run of   |
 |         | h 09 min for release 1.1 alone, so a |          | levels, in a build folder of its own | the wall time of each stage in | record has not been made.  |
-|         | ``make signoff`` that builds both    |          | (build/g125), and the run of release | its record                     |                            |
-|         | would need over 12 hours, past the 8 |          | 1.1 stays ``make signoff``. On the   |                                |                            |
-|         | hours after which every run is       |          | critical path of r30 (base flow 183  |                                |                            |
-|         | stopped.                             |          | minutes, revision build 131,         |                                |                            |
-|         |                                      |          | revision sign-off 115) about 70      |                                |                            |
-|         |                                      |          | minutes must come out of the base's  |                                |                            |
-|         |                                      |          | ECO rounds and the revision's        |                                |                            |
-|         |                                      |          | repair, which took 60 and 61         |                                |                            |
+|         | ``make signoff`` that builds both    |          | (build/g125), and the run of release | its record                     | On run r43's stages the    |
+|         | would need over 12 hours, past the 8 |          | 1.1 stays ``make signoff``. On the   |                                | critical path is about 190 |
+|         | hours after which every run is       |          | critical path of r30 (base flow 183  |                                | minutes of base flow (ECO  |
+|         | stopped.                             |          | minutes, revision build 131,         |                                | rounds 60, last sizing     |
+|         |                                      |          | revision sign-off 115) about 70      |                                | 16), 105 of revision build |
+|         |                                      |          | minutes must come out of the base's  |                                | (repair 28) and about 110  |
+|         |                                      |          | ECO rounds and the revision's        |                                | of revision sign-off, some |
+|         |                                      |          | repair, which took 60 and 61         |                                | 50 minutes over six hours. |
 |         |                                      |          | minutes.                             |                                |                            |
 +---------+--------------------------------------+----------+--------------------------------------+--------------------------------+----------------------------+
 | G2      | The grade's shortfall was measured   | high     | The routed base of release 1.1 is    | Run r34. Before the rounds 784 | Made for release 1.1       |
@@ -274,24 +274,24 @@ the grade's constraints and its flow.
 |         |                                      |          |                                      |                                | global placement.          |
 +---------+--------------------------------------+----------+--------------------------------------+--------------------------------+----------------------------+
 | G4      | The crossing bounds leave clock      | low      | The grade bounds the read pointer's  | the grade's crossing check at  | The constraint is in       |
-|         | latency out, so a bound equal to the |          | bits at 4.0 ns, half the func period | sign-off (not yet made), and   | place. Sign-off has not    |
-|         | period no longer holds the skew      |          | (datasheet, section 12.2). On the    | the arrival spread of the read | been made.                 |
-|         | between the read pointer's bits. A   |          | final database of release 1.1 their  | pointer in r34                 |                            |
-|         | bit whose path takes 7.9 ns,         |          | largest spread is 0.428 ns (r34),    |                                |                            |
-|         | launched 0.37 ns after a neighbour   |          | which leaves 7.572 ns of its 8.0 ns  |                                |                            |
-|         | whose path takes 0.2 ns, arrives     |          | bound.                               |                                |                            |
-|         | 8.07 ns after it, more than a core   |          |                                      |                                |                            |
+|         | latency out, so a bound equal to the |          | bits at 4.0 ns, half the func period | sign-off (not yet made), and   | place. The crossings and   |
+|         | period no longer holds the skew      |          | (datasheet, section 12.2). On the    | the arrival spread of the read | constrained checks of the  |
+|         | between the read pointer's bits. A   |          | final database of release 1.1 their  | pointer in r34                 | sign-off command passed on |
+|         | bit whose path takes 7.9 ns,         |          | largest spread is 0.428 ns (r34),    |                                | run r43's base, whose      |
+|         | launched 0.37 ns after a neighbour   |          | which leaves 7.572 ns of its 8.0 ns  |                                | sign-off failed on clock   |
+|         | whose path takes 0.2 ns, arrives     |          | bound.                               |                                | fanout; no sign-off of the |
+|         | 8.07 ns after it, more than a core   |          |                                      |                                | grade has passed yet.      |
 |         | period, although both meet the       |          |                                      |                                |                            |
 |         | bound.                               |          |                                      |                                |                            |
 +---------+--------------------------------------+----------+--------------------------------------+--------------------------------+----------------------------+
 | G5      | Three of the grade's figures dropped | low      | Corrected in the datasheet, section  | the grade's port budget check  | The constraints and the    |
-|         | terms that the datasheet counts      |          | 12, and the grade's constraints      | at sign-off (not yet made),    | datasheet are done.        |
-|         | elsewhere. The loop budget of 7.35   |          | derive every budget under the 50%    | and the SRAM read paths of r34 | Sign-off has not been      |
-|         | ns left out the banks' lead of 0.5   |          | rule from the period (core_half).    |                                | made.                      |
-|         | ns, the read window was taken as 1.0 |          |                                      |                                |                            |
-|         | ns where it is about 0.75 ns plus    |          |                                      |                                |                            |
-|         | the lead, and the budgets under the  |          |                                      |                                |                            |
-|         | 50% rule were kept as fixed times    |          |                                      |                                |                            |
-|         | where they follow the period to      |          |                                      |                                |                            |
+|         | terms that the datasheet counts      |          | 12, and the grade's constraints      | at sign-off (not yet made),    | datasheet are done. The    |
+|         | elsewhere. The loop budget of 7.35   |          | derive every budget under the 50%    | and the SRAM read paths of r34 | sdc and slack checks of    |
+|         | ns left out the banks' lead of 0.5   |          | rule from the period (core_half).    |                                | the sign-off command       |
+|         | ns, the read window was taken as 1.0 |          |                                      |                                | passed on run r43's base,  |
+|         | ns where it is about 0.75 ns plus    |          |                                      |                                | whose sign-off failed on   |
+|         | the lead, and the budgets under the  |          |                                      |                                | clock fanout; no sign-off  |
+|         | 50% rule were kept as fixed times    |          |                                      |                                | of the grade has passed    |
+|         | where they follow the period to      |          |                                      |                                | yet.                       |
 |         | 4.000 ns.                            |          |                                      |                                |                            |
 +---------+--------------------------------------+----------+--------------------------------------+--------------------------------+----------------------------+

@@ -349,22 +349,26 @@ The items below are closed, each with the runs that closed it.
 Open items in detail
 ====================
 
-- The 125 MHz grade is not closed. Its configuration, constraints, cases,
-  bench and sign-off levels exist (r35), and its routed base before any ECO
-  round fails 4 endpoints at -0.115 ns with the loop at -0.014 ns (r39),
-  where release 1.1's fails 784 at -2.928 ns at the same period (r34). Still
-  to come are the ECO rounds on that base, finishing, the minimum-length
-  revision on it, the views, the sign-off of both levels and the run of
-  record from an empty build folder within six hours (design review, G1).
-  Register skew on the tree's estimate is 0.575 ns at slow, not half of
-  release 1.1's. The SRAM clock pins reach 0.232 ns of slew at the worst
-  corner before the ECO (r38), to be checked against 150 ps at typical, and
-  shift hold before the ECO is -0.910 ns at slow. The placement of the loop
-  logic between the banks' pin rows was not built, since the placer here has
-  no region command and only the flops keep their unit names
-  (runs/r36_grade_first_runs.rst). The fitted RC of the repair after global
-  routing is within 10% of the extraction on long and detouring nets
-  (r42).
+- The 125 MHz grade is not closed and has no run of record. Its
+  configuration, constraints, cases, bench and sign-off levels exist
+  (r35). r39's routed base failed 4 endpoints at -0.115 ns before any ECO
+  round, where release 1.1's fails 784 at -2.928 ns at the same period
+  (r34), but its ECO stage stopped on RSZ-0074 in the third round and its
+  SRAM clock pins reached 0.177 ns of slew at typical. r43, with a buffer at
+  each SRAM clock pin and the ECO stage mended, reached GDS at +0.0577 ns
+  setup and +0.0445 ns hold, and its revision at +0.0543 ns and
+  +0.0506 ns. r43's base sign-off failed the kit's fanout of 8 at two root
+  clock buffers (rx_clk and the frame clock gate), which r45's tree splits;
+  r45 was in detailed routing when this was written
+  (runs/r43_grade_eco.rst). Register skew on the tree's estimate is
+  0.589 ns at slow (r45), not half of release 1.1's. The placement of the
+  loop logic between the banks' pin rows was not built, since the placer
+  here has no region command and only the flops keep their unit names
+  (runs/r36_grade_first_runs.rst). The fitted RC of the repair after
+  global routing is within 10% of the extraction on long and detouring
+  nets (r42). On r43's stage times the run of record's critical path is
+  about 190 minutes of base flow, 105 of revision build and about 110 of
+  revision sign-off, some 50 minutes over six hours (design review, G1).
 - The one ``make signoff`` from an empty build folder (r30) took 7 h 09 min
   on this machine, alone, where an earlier measurement on a machine of the
   same kind gave 5 h 22 min. Every stage was slower, most of all those

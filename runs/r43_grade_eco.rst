@@ -242,3 +242,37 @@ The sign-off targets run that check on the final database only after the
 sign-off command, so r43's own checks had not reached it. Global routing
 (20.0 minutes on three cores of its own, beside r43's sign-off) had no
 overflow, and its repair on the fitted layer RC ended at +0.005 ns.
+
+r43e: the revision on r43's base
+================================
+
+The same ``make GRADE=125 signoff`` built the minimum-length revision on
+r43's final database beside the base's sign-off, with 8 threads. Its steps
+(UTC, 26 and 27 December):
+
+================================  ========  ========  =======
+Step                              Start     End       Minutes
+================================  ========  ========  =======
+Revision synthesis                22:06     22:16     10
+Edit                              22:16:39  23:03:51  47.2
+Repair                            23:03:51  23:31:39  27.8
+Last sizing                       23:31:39  23:47:28  15.8
+Finishing, scan records, GDS      23:47:28  23:57:58  10.5
+Timing, one corner a session      23:57:58  00:01:24  3.4
+================================  ========  ========  =======
+
+The edit added 129 cells and moved 6 pins, and its own repair took the new
+compare register from -4.665 ns to +0.049 ns on its estimate; the edit's
+detailed routing ran again after each round of antenna repair. On the
+edit's extraction the repair started at -0.932 ns at slow, sized to
++0.014 ns, added 6 cells and routed 111 nets again; the last sizing step
+resized one cell. The revision's timing step read (ns)::
+
+   ECO min length timing slow  max WNS   0.0543 ns
+   ECO min length timing slow  min WNS   0.1288 ns
+   ECO min length timing fast  max WNS   2.4854 ns
+   ECO min length timing fast  min WNS   0.0506 ns
+   ECO min length timing: 38 new registers
+
+The build took 105 minutes from the base's GDS to the revision's timing,
+against r30e's 131 beside the same sign-off.
