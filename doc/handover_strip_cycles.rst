@@ -155,7 +155,10 @@ sustained workload the bench lags the model by 38.9 to 40.9 cycles over the
 the lag in core cycles is nearly the same at both periods. The
 revision's cases at 8.000 ns have not been simulated.
 
-The segment loop's slack at 8.000 ns is known so far only on routed bases
-before their ECO rounds, at slow: -0.014 ns setup and +2.491 ns hold on run
-r39's, against -1.871 ns and +3.264 ns on release 1.1's (run r34). The
-grade's final figures at each corner come with its run of record.
+The segment loop's slack at 8.000 ns on routed bases before their ECO
+rounds, at slow, was -0.014 ns setup and +2.491 ns hold on run r39's,
+against -1.871 ns and +3.264 ns on release 1.1's (run r34). On run r43's
+final database, whose sign-off failed on clock fanout, the loop has
++0.062 ns setup and +2.549 ns hold at slow, +3.076 and +1.538 ns at typical
+and +4.786 and +0.960 ns at fast. The grade's figures of record come with
+its run of record.

@@ -358,8 +358,10 @@ Open items in detail
   each SRAM clock pin and the ECO stage mended, reached GDS at +0.0577 ns
   setup and +0.0445 ns hold, and its revision at +0.0543 ns and
   +0.0506 ns. r43's base sign-off failed the kit's fanout of 8 at two root
-  clock buffers (rx_clk and the frame clock gate), which r45's tree splits;
-  r45 was in detailed routing when this was written
+  clock buffers (rx_clk and the frame clock gate), which r45's tree splits,
+  and its revision also the slew limit at g_bank[0]'s A_REN (0.623 ns
+  against 0.595 ns at slow), whose cause is not yet found; r45 was in
+  detailed routing when this was written
   (runs/r43_grade_eco.rst). Register skew on the tree's estimate is
   0.589 ns at slow (r45), not half of release 1.1's. The placement of the
   loop logic between the banks' pin rows was not built, since the placer

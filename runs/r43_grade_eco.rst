@@ -218,6 +218,54 @@ every 300 um the tree builder hangs the 32 clusters of rx_clk's 181 sinks,
 and the 16 of the frame clock gate's, straight on the root buffer; release
 1.1's tree at 100 um had more levels there.
 
+The base's sign-off command ran from 22:07:13 to 00:09:24 (drc alone
+7,308 s) and gave::
+
+   SIGNOFF FAIL edgel_linker_125 (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+``record`` failed because runs/signoff.csv has no row of the grade yet,
+which only a run with ``--record`` writes. Every other check passed. Its
+figures, from the command's report, are given below; they are r43's, not
+a run of record's.
+
+=====================================  ===========================================
+Figure                                 r43, base
+=====================================  ===========================================
+Setup, func slow / typ / fast          +0.0577 / +2.2471 / +2.5562 ns
+Setup, shift slow                      +3.1349 ns
+Hold, func fast / typ / slow           +0.0506 / +0.0868 / +0.1261 ns
+Hold and removal, shift fast           +0.1004 ns
+core_clk latency, skew (slow)          2.113 ns, 0.707 ns
+Clock pin slew, typical                39.6 ps (u_filter.pixel_3[4])
+Port skew, core_clk slow               0.140 ns (at most 0.5)
+IR drop, static                        VSS 0.343% (4.11 mV), VDD 0.232% (2.78 mV)
+Power on the workload                  98.45 mW (typical)
+Standard-cell area, placed cells       1,259,471 um2, 87,259
+DRC, router and antenna violations     0, 0, 0
+Bench                                  15 of 15 items, strip margin 7,069 cycles
+=====================================  ===========================================
+
+The own checks after it: the floorplan check, the scan shift of all eight
+chains with the DEF records and the four-state reset check passed, and the
+clock tree check failed on the same two nets::
+
+   FAIL  1674 clock nets drive at most 8 sinks each (2 over, widest clknet_0_rx_clk with 32)
+
+The segment loop's slack, one corner a session::
+
+   segment loop slow setup slack 0.062 ns, g_bank[0].u_sram.dout[2]$_DFFE_PP_/Q to g_bank[3].u_sram.u_macro/A_ADDR[8]
+   segment loop slow hold slack 2.549 ns, g_bank[0].u_sram.dout[12]$_DFFE_PP_/Q to g_bank[0].u_sram.u_macro/A_ADDR[0]
+   segment loop fast setup slack 4.786 ns, g_bank[0].u_sram.dout[0]$_DFFE_PP_/Q to g_bank[3].u_sram.u_macro/A_ADDR[8]
+   segment loop fast hold slack 0.960 ns, g_bank[0].u_sram.dout[12]$_DFFE_PP_/Q to g_bank[0].u_sram.u_macro/A_ADDR[0]
+
+The revision's sign-off started at 00:01:24 with eight jobs. Its
+electrical check failed on the same fanout and on one more pin, at slow in
+both modes::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst g_bank[0].u_sram.u_macro/A_REN 0.623 ns (at most 0.5952)
+
+Its other checks had not ended when this was written.
+
 r45: clock nets within the fanout limit
 =======================================
 
