@@ -264,7 +264,17 @@ both modes::
 
    fail slew/func/slow_1p08V_125C: 1 pins over; worst g_bank[0].u_sram.u_macro/A_REN 0.623 ns (at most 0.5952)
 
-Its other checks had not ended when this was written.
+A session of its own at slow on each final database, with its extraction,
+traced the pin's net _102167_. In the base a nor2_1 drives it and three
+cells beside it, and its edge at the pin is 0.574 ns, 3.6% inside the
+limit; the revision's repair sized one of those loads, _185679_, from
+a21oi_1 to a21oi_2 (pin capacitance 0.003 to 0.006 pF) and it moved by
+4.8 um, so the net's load rose from 0.022 to 0.029 pF and its edge to
+0.623 ns. The base's ECO stage repairs slew 10% inside the limits, so the
+0.574 ns shows that its repair does not hold the SRAM input pins to the
+0.5952 ns that sign-off reads; where that limit comes from, and how the
+flow's repairs are given it, is not yet settled. The revision's other
+checks had not ended when this was written.
 
 r45: clock nets within the fanout limit
 =======================================
