@@ -360,9 +360,9 @@ Open items in detail
   +0.0506 ns. r43's base sign-off failed the kit's fanout of 8 at two root
   clock buffers (rx_clk and the frame clock gate), which r45's tree splits,
   and its revision also the slew limit at g_bank[0]'s A_REN (0.623 ns
-  against 0.595 ns at slow): a repair sized up a load of a nor2_1 net that
-  the base had left at 0.574 ns, which shows that the flow's repairs do not
-  hold SRAM input pins to that limit; r45 was in
+  against 0.595 ns at slow): the revision's repair sized up a load of a
+  nor2_1 net that the base had left at 0.574 ns, after its slew repair and
+  with none after it; r45 was in
   detailed routing when this was written
   (runs/r43_grade_eco.rst). Register skew on the tree's estimate is
   0.589 ns at slow (r45), not half of release 1.1's. The placement of the

@@ -270,11 +270,15 @@ cells beside it, and its edge at the pin is 0.574 ns, 3.6% inside the
 limit; the revision's repair sized one of those loads, _185679_, from
 a21oi_1 to a21oi_2 (pin capacitance 0.003 to 0.006 pF) and it moved by
 4.8 um, so the net's load rose from 0.022 to 0.029 pF and its edge to
-0.623 ns. The base's ECO stage repairs slew 10% inside the limits, so the
-0.574 ns shows that its repair does not hold the SRAM input pins to the
-0.5952 ns that sign-off reads; where that limit comes from, and how the
-flow's repairs are given it, is not yet settled. The revision's other
-checks had not ended when this was written.
+0.623 ns. The cell is a21oi_1 in the edit's database and a21oi_2 in the
+repair's (5_6_repair.odb), so the revision's repair step sized it: that
+step repairs load and slew first and setup after, and no slew repair
+follows the setup sizing. The timer knows the limit, since a session on
+the revision's final database reported ``g_bank[0].u_sram.u_macro/A_REN
+0.60 0.62 -0.03 (VIOLATED)`` under ``report_check_types -max_slew``. The
+base's ECO stage aims slew 10% inside the limits, yet left this net at
+0.574 ns, 3.6% inside; why is not yet found. The revision's other checks
+had not ended when this was written.
 
 r45: clock nets within the fanout limit
 =======================================
