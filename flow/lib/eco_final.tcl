@@ -11,7 +11,7 @@
 # +0.080 ns at func slow, where sign-off read -0.0098 ns on _136802_/Y, whose
 # net goes round an SRAM row and carries 68 fF against its 18 fF estimate.
 # This round loads the third round's database with the extraction of its
-# wires alone, and repairs setup by sizing and hold with the flow's margin.
+# wires alone, repairs setup by sizing, and then hold with the flow's margin.
 # Sizing makes no new net, so every net keeps its extracted wires; a resized
 # cell's nets are routed again. A driver whose extracted edge is slow on a
 # failing path first gets a buffer by its net's geometry, because sizing
@@ -128,6 +128,14 @@ puts "ECO final: [dict size $slow_done] slow drivers buffered with $slow_buffers
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners sized
+
+# Hold with the flow's margin. An SRAM clock buffer delays that SRAM's clock
+# by one stage, and so asks more hold at its data pins, and sizing for setup
+# speeds up short paths too. In r51 the sized estimate read +0.032 ns at fast
+# and the routed result -0.011 ns at A_DIN[12] of two row buffers whose clock
+# pins had been buffered; the margin covers that difference.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_corners "hold"
 
 eco_legalize $block $state
 lassign [eco_release_wires $block $state $net_state] changed dirty
