@@ -40,14 +40,15 @@ STAGES = [
              for round in (1, 2, 3) for script in ("eco_extract", "eco")], "5_4_eco.odb",
      ["flow/lib/eco_extract.tcl", "flow/lib/eco.tcl", "flow/lib/eco_reroute.tcl", "flow/lib/corner_spef.tcl",
       "flow/lib/long_nets.tcl"], []),
-    # A last round by sizing in a session of its own, which times every net
-    # with its extracted wires, and the result timed one mode and corner a
-    # session
-    ("eco_final", [["run", f"RUN_SCRIPT=flow/lib/{script}.tcl", f"RUN_LOG_NAME_STEM=5_4_{script}_4", "ECO_ROUND=4"]
-                   for script in ("eco_extract", "eco_final")]
+    # Two last rounds by sizing, each in a session of its own, which times
+    # every net with its extracted wires, and the result timed one mode and
+    # corner a session
+    ("eco_final", [["run", f"RUN_SCRIPT=flow/lib/{script}.tcl", f"RUN_LOG_NAME_STEM=5_4_{script}_{round}",
+                    f"ECO_ROUND={round}"]
+                   for round in (4, 5) for script in ("eco_extract", "eco_final")]
      + [["run", "RUN_SCRIPT=flow/lib/eco_check.tcl", f"RUN_LOG_NAME_STEM=5_4_eco_check_{mode}_{corner}",
          f"ECO_CHECK_MODE={mode}", f"ECO_CHECK_CORNER={corner}"]
-        for mode in ("func", "shift") for corner in ("slow", "typ", "fast")], "5_4_eco_4.odb",
+        for mode in ("func", "shift") for corner in ("slow", "typ", "fast")], "5_4_eco_5.odb",
      ["flow/lib/eco_extract.tcl", "flow/lib/eco_final.tcl", "flow/lib/eco_reroute.tcl", "flow/lib/corner_spef.tcl",
       "flow/lib/eco_check.tcl", "flow/lib/long_nets.tcl"], []),
     # The final DEF's scan chains are written in shift order before the GDS

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_final.tcl
-# Last repair of the routed database, by cell sizing in a session of its own
+# Last repairs of the routed database, by cell sizing, in sessions of their own
 # ----------------------------------------------------------------------------
 
 # The three rounds of eco.tcl repair with the changed nets at their
@@ -20,13 +20,27 @@
 # clock pin gets a buffer as well. A first version ran eco.tcl a fourth time:
 # its second repair_design stopped on RSZ-0074 at a net whose pins the first
 # repair had swapped, which has no global route in the incremental session.
+#
+# The script runs twice, as rounds 4 and 5, each on the routed result of the
+# round before and its own extraction. A net whose pins change loses its
+# extracted parasitics in the timer, so the first round times an SRAM clock
+# buffer's input net, which keeps its long wire, with no wire delay: in r51
+# that wire held 0.087 ns at fast, and the first round's hold repair, which
+# saw the SRAM's clock that much early, left -0.011 ns at A_DIN[12] of two
+# row buffers. The second round times that net with its wire, and finds no
+# SRAM clock pin above the limit and no slow driver on a failing path, unless
+# the first round's routing made one.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/corner_spef.tcl
 source flow/lib/eco_reroute.tcl
 
-set input 5_4_eco_3.odb
-set spef  $::env(RESULTS_DIR)/5_4_eco_4_routed.spef
+set round $::env(ECO_ROUND)
+if {$round ni {4 5}} {
+  error "ECO final: unknown round '$round'"
+}
+set input 5_4_eco_[expr {$round - 1}].odb
+set spef  $::env(RESULTS_DIR)/5_4_eco_${round}_routed.spef
 if {![file exists $spef]} {
   error "ECO final: missing $spef from the extraction step"
 }
@@ -47,7 +61,7 @@ set block [ord::get_db_block]
 
 proc report_corners {title} {
   foreach corner $::env(CORNERS) {
-    puts [format "ECO final %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $title $corner \
+    puts [format "ECO final %s %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $::env(ECO_ROUND) $title $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
@@ -75,7 +89,7 @@ foreach pin [get_pins -hierarchical */A_CLK] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
   incr sram_buffers
-  set name "clk_sram_final_$sram_buffers"
+  set name "clk_sram_final_${round}_$sram_buffers"
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
   puts [format "ECO final SRAM clock buffer: %s, %.3f ns" [$inst getName] $slew]
@@ -111,7 +125,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   foreach driver $slow_drivers {
-    incr slow_buffers [buffer_long_net $driver "final_[incr slow_index]"]
+    incr slow_buffers [buffer_long_net $driver "final_${round}_[incr slow_index]"]
   }
   foreach net [$block getNets] {
     set name [$net getName]
@@ -131,21 +145,19 @@ report_corners sized
 
 # Hold with the flow's margin. An SRAM clock buffer delays that SRAM's clock
 # by one stage, and so asks more hold at its data pins, and sizing for setup
-# speeds up short paths too. In r51 the sized estimate read +0.032 ns at fast
-# and the routed result -0.011 ns at A_DIN[12] of two row buffers whose clock
-# pins had been buffered; the margin covers that difference.
+# speeds up short paths too.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_corners "hold"
 
 eco_legalize $block $state
 lassign [eco_release_wires $block $state $net_state] changed dirty
 puts "ECO final: $changed cells resized or moved, $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
-eco_route 5_4_eco_final
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final_$round.rpt
+eco_route 5_4_eco_final_$round
 
-write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_4.odb $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_4.odb $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_$round.odb $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_$round.odb $::env(RESULTS_DIR)/5_route.odb
 
 # Extraction of the result, whose timing eco_check.tcl reads in sessions of
 # its own
