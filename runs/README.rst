@@ -66,6 +66,9 @@ r49    be504e6   CI, global place    68,302          -           -         -    
 r50    707c6d7   global placement    68,516          -           -         -         -           -      -           r46_mended_base.rst
 r51    6448a78   detailed route      68,302          -0.57       -18.27    -         0           -      -           r46_mended_base.rst
 r52    9c7227d   CI, global place    68,302          -           -         -         -           -      -           r46_mended_base.rst
+r51c   6448a78   last ECO round      68,302          +0.1005     0         -0.0113   -           -      -           r46_mended_base.rst
+r51d   6448a78   last ECO round      68,302          +0.1010     0         -0.0110   -           -      -           r46_mended_base.rst
+r51e   6448a78   last ECO rounds     68,302          +0.1010     0         +0.0451   -           -      -           r46_mended_base.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r47 runs the
@@ -74,7 +77,8 @@ bench tests of the input and hand-over mends on their RTL and on release
 layout and base sign-off, with its last ECO round run three times (r46a,
 r46b, r46) and the revision's edit and repair on it (r46e). r50 rebuilt
 release 1.1's global placement to recover its pin positions, and r51 lays
-the mended RTL out again with them. r32a, r32 and
+the mended RTL out again with them, with its ECO stage run again (r51c) and
+its last round changed twice (r51d, r51e). r32a, r32 and
 r33 are CI runs from clean clones with the flow stopped at global placement.
 r32a failed the floorplan check, and r32 and r33 passed. r31 reads setup of r30's
 placement database in each mode, and its figures are those of ``func`` at

@@ -220,14 +220,61 @@ Detailed route and fill    13:18:30    35.1     cea121f11f37a36e9212
 =========================  ==========  =======  ======================
 
 Global routing ended with no overflow, at WNS -0.57 ns and TNS -18.3 ns in
-the flow mode against r46's -0.40 and -8.7 ns. The ECO stage started
-again at 13:19:34 with the flow rounds' rename of branch leaves (commit
-9c7227d), which renamed clk_leaf_segment_1 in round 2. Round 2 read
--3.530 ns before its repair, at u_merger.merge_decision, and -0.549 ns
-after it on its estimate, against r46's -1.760 and -0.263 ns.
-The session ended in round 2's detailed routing, so the ECO stage has no
-stamp and runs again from its first round, while the stages up to detailed
-routing stay in r51's build folder at the digests above.
+the flow mode against r46's -0.40 and -8.7 ns.
+
+ECO rounds of r51 (r51c to r51e)
+================================
+
+The session ended in the ECO stage's second round, so ``make finish`` (eight
+threads, on eight cores) ran the stage again at commit 5f7b640, whose flow
+files are those of 9c7227d (run r51c). The rounds read as follows at func
+slow, each on its own extraction, with setup after the repair as the round
+estimates it.
+
+=====  =====  ===========  ===========  ==========================================
+Round  Mode   Setup        Setup        Repair
+              before (ns)  after (ns)
+=====  =====  ===========  ===========  ==========================================
+1      shift  -            -            47 cells (hold -0.770 ns at fast before)
+2      flow   -3.530       -            429 cells, clk_leaf_segment_1 renamed
+3      flow   -1.440       -0.650       38 cells
+4      flow   -1.521       +0.086       64 buffers on 36 slow drivers, 7 SRAM
+                                        clock buffers, 71 cells sized or moved
+=====  =====  ===========  ===========  ==========================================
+
+Round 2's repair started at u_merger.merge_decision, and round 3 read
+-1.440 ns on round 2's extraction. The stage's check (flow/lib/eco_check.tcl,
+one mode and corner a session on the last extraction) then read +0.1005 ns
+of setup at func slow and -0.0113 ns of hold at func fast, at A_DIN[12] of
+u_filter.g_row_buffer[1] and [3]. Round 4 had buffered the clock pins of
+those two SRAMs, and the last round's header said that it repaired hold,
+which it did not.
+
+r51d (commit 8813d76) added a hold repair with HOLD_SLACK_MARGIN (0.05 ns)
+after the round's sizing. Its estimate read +0.0502 ns at fast, and the check
+again -0.0110 ns at the same pins, with no hold buffer on the path. The full
+path at fast showed why: the SRAM clock buffer stands at the SRAM's pin, and
+the wire from clkbuf_5_12_0_core_clk_regs to it, with 0.258 pF on the net,
+adds 0.087 ns. A net whose pins change loses its extracted parasitics in the
+timer, so round 4 timed that wire with no delay and saw the SRAM's clock
+early.
+
+r51e (commit 7ece472) runs the last round twice, the second time (round 5)
+on round 4's routed result and its own extraction. Round 5 read -0.0110 ns
+before, found no SRAM clock pin above 0.17 ns and no slow driver on a failing
+path, and repaired hold with 24 cells added or moved. The stage ended at
+16:05:49 and finishing at 16:09:53. The check read as follows.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup (ns)  Hold (ns)
+=====  ======  ==========  ==========
+func   slow    +0.1010     +0.1357
+func   typ     +2.3279     +0.0925
+func   fast    +2.8475     +0.0451
+shift  slow    +6.1846     +0.2620
+shift  typ     +6.8962     +0.1590
+shift  fast    +7.3076     +0.0907
+=====  ======  ==========  ==========
 
 Not run
 =======
