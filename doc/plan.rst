@@ -159,6 +159,10 @@ for a start of frame.
 - A marker while rows are still expected. The packet is then parsed normally.
 - rx_rst_n while rows are expected. Beats still in the crossing FIFO are lost.
 
+The decoder parses every beat in one core cycle, a beat that ends a frame
+early included, so it keeps up with a beat in every rx_clk cycle however many
+early ends follow each other.
+
 4 Processing
 ============
 
@@ -920,8 +924,10 @@ skew, is given here once the grade's run of record has been made.
 13 Design status
 ================
 
-The RTL is frozen at commit 707c6d7, whose logic is that of commit bb6fd19
-(707c6d7 changed only the form of one assertion). From the freeze on, a
-change to the RTL must name in its commit the report, review finding or
-failing test that calls for it. Constraints, flow and documents are not
-frozen.
+The RTL is that of commit 6448a78. It mends three defects of release 1.1's
+RTL, which was frozen at commit 707c6d7: the decoder now parses every beat in
+one core cycle, an early end of frame forces every closed strip that is not
+yet finished, and the decoder takes the rx reset through two core_clk flops
+(sections 3.3, 6.5 and 7.2). A change to the RTL must name in its commit the
+report, review finding or failing test that calls for it. Constraints, flow
+and documents are not frozen.
