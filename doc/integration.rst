@@ -17,23 +17,21 @@ and the test pins are on the south edge. The block is signed off in two modes,
 ``func`` and ``shift``. Its ports and packet are given in the Edgel linker
 interface, and its function and budgets in the Edgel linker datasheet.
 
-This document describes release 1.1, whose RTL was frozen at commit 707c6d7.
-The RTL of commit 6448a78 and later needs a layout of its own, whose views
-have not yet been written. From commit 866576a on the flow places its pins
-at the positions of section 3.2, and its outline, SRAM places and supply
-pins are those of release 1.1.
+This document describes the layout of the RTL of commit 6448a78, which
+mends three defects of release 1.1's RTL (frozen at commit 707c6d7) at the
+input and the strip hand-over. Its outline, SRAM places, supply pins and
+signal pin positions are those of release 1.1, so the block takes release
+1.1's place on the chip unchanged.
 
-Every figure in this document is of run r16 unless a row or sentence names
-another run. Run r16 is the final database of the base design, built by
-``make finish`` at commit 30b3d1b from the RTL frozen at commit 707c6d7. It
-reuses the three ECO rounds that run r14 made on the routed database of run
-r12, and adds a last round (``flow/lib/eco_final.tcl``) in a timing session
-of its own, which sizes cells only and resized 3 cells and routed 8 nets
-again. ``make views`` writes the hand-off views of whatever final database
-the build folder holds, and ``make check-views`` reads them back as chip
-integration reads them. Both ran at commit e4ebe5d on the database of r16,
-and again in run r27 at commit d71ee54 with the timing models' check tables
-of section 2, which changed only the timing models.
+Every figure in this document is of run r51 unless a row or sentence names
+another run. Run r51 is the final database of the base design, built by
+``make finish`` with the flow of commit 7ece472: three ECO rounds on the
+routed database and two last rounds (``flow/lib/eco_final.tcl``), each in a
+timing session of its own on the extraction of the round before. ``make
+views`` writes the hand-off views of whatever final database the build
+folder holds, and ``make check-views`` reads them back as chip integration
+reads them. Both ran at commit 7ece472 on the database of r51, beside its
+sign-off (run r53).
 
 2 Views
 =======
@@ -60,7 +58,7 @@ VIEWS                             list of the views with the digest of the datab
 
 The netlist reads with the cell Liberty of the kit and the SRAM Liberty, since
 every master in it has a Liberty cell. Fill and decap cells have no signal
-pin and are left out. The 245 antenna diodes stay in, because they load their
+pin and are left out. The 233 antenna diodes stay in, because they load their
 nets and the SPEF names them. A netlist for LVS must be taken from the GDS.
 
 The SPEF files are the extraction made after the last ECO round. The slow
@@ -70,7 +68,7 @@ one. Note that the scale applies to every capacitance, coupling included, and
 that the resistance stays nominal at all three corners. ``make views``
 checks that each file differs from the nominal extraction in that one line
 only, and that the extraction holds exactly the routed signal nets of the
-database (86,988 in r16), so a SPEF left over from an earlier database is
+database (86,437), so a SPEF left over from an earlier database is
 refused.
 
 Each timing model is written in a session of its own, with one corner loaded,
@@ -138,7 +136,7 @@ TopMetal2.
 Every signal pin is a 0.72 um by 0.20 um rectangle that ends at the outline.
 The pins of each group are given in the following table, taken from
 ``edgel_linker_pins.txt``, which ``flow/lib/views.tcl`` reads from the final
-database of r16. A position is the pin centre along its edge.
+database. A position is the pin centre along its edge.
 
 ================================================================  =====  ======  ======================
 Pins                                                              Edge   Layer   Position (um)
@@ -170,7 +168,7 @@ is left to the chip.
 Every SRAM has its pins on its bottom edge on Metal2 and blocks Metal1 to
 Metal4 over its whole area. The Metal5 straps of the grid cross the SRAMs.
 The SRAM strips are given in the following table, taken from
-``edgel_linker_pins.txt`` (r16), with x growing east and y north.
+``edgel_linker_pins.txt``, with x growing east and y north.
 
 ================  =========================================  ======================  ======================
 Strip             SRAMs                                      x (um)                  y (um)
@@ -197,28 +195,30 @@ The insertion delay of each clock is measured from an ideal edge at its
 clock pin to the register and SRAM clock pins, at each corner in a session of
 its own, with propagated clocks, the extracted SPEF of that corner and no
 derate. It is given in the following table, which ``scripts/clock_report.py``
-of commit e4ebe5d wrote from the views of run r16. Skew is the largest minus
+wrote from the views. Skew is the largest minus
 the smallest insertion delay of the group.
 
 =========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
 Clock      Corner  Registers  Min      Max      Mean     Skew     SRAM min  SRAM max  Skew with
                               (ns)     (ns)     (ns)     (ns)     (ns)      (ns)      SRAMs (ns)
 =========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
-core_clk   slow    7,249      2.307    3.052    2.778    0.745    2.058     2.271     0.994
-core_clk   typ     7,249      1.522    2.040    1.832    0.518    1.351     1.525     0.689
-core_clk   fast    7,249      1.081    1.486    1.306    0.405    0.960     1.104     0.526
-rx_clk     slow    181        0.409    0.419    0.415    0.009    -         -         0.009
-rx_clk     typ     181        0.267    0.277    0.273    0.010    -         -         0.010
-rx_clk     fast    181        0.186    0.197    0.193    0.011    -         -         0.011
+core_clk   slow    7,252      2.093    2.888    2.545    0.795    1.864     2.274     1.024
+core_clk   typ     7,252      1.376    1.923    1.671    0.547    1.226     1.516     0.697
+core_clk   fast    7,252      0.972    1.382    1.189    0.410    0.873     1.094     0.509
+rx_clk     slow    181        0.411    0.425    0.418    0.015    -         -         0.015
+rx_clk     typ     181        0.268    0.281    0.275    0.013    -         -         0.013
+rx_clk     fast    181        0.186    0.200    0.193    0.013    -         -         0.013
 =========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
 
-All 14 SRAM clock pins are on core_clk and are balanced about 0.5 ns ahead of
-the registers, which gives the reads time (datasheet, section 7.1). The
-largest register insertion delay of each corner equals the clock tree path
-that the timing model of that corner holds for core_clk. When the block is
-timed with its own SDC, the ``sg13g2_buf_4`` on each clock port adds about
-0.23 ns at slow to every arrival of core_clk (a trial of the same script on
-r13 with that driver kept).
+All 14 SRAM clock pins are on core_clk and are clocked 0.27 to 0.68 ns
+ahead of the registers' mean arrival at slow, which gives the reads time
+(datasheet, section 7.1). Seven of them have a buffer beside the pin from
+the last ECO round (datasheet, section 7.3). The largest register insertion
+delay and the smallest SRAM one of each corner equal the longest and the
+shortest rising clock tree path that the timing model of that corner holds
+for core_clk. When the block is timed with its own SDC, the ``sg13g2_buf_4``
+on each clock port and the 5% derate add to every arrival: ``make views``
+read the mean core_clk arrival at slow as 2.766 ns in that session.
 
 5 Port timing
 =============
@@ -260,27 +260,28 @@ flat with its netlist and SPEF.
 A top level that uses the timing models times the block from its clock pins.
 There an input budget becomes the budget plus the clock arrival at the SDC's
 reference register, and an output budget becomes the budget less that
-arrival. The reference registers of r16 are
-``u_localizer.staged_high[6]$_DFFE_PN0P_`` for core_clk and
-``u_cdc.entry[9][6]$_DFFE_PP_`` for rx_clk. Their arrivals are given in the
+arrival. The reference registers are
+``u_splitter.stack_x[1][76]$_DFFE_PP_`` for core_clk and
+``u_cdc.entry[11][3]$_DFFE_PP_`` for rx_clk. Their arrivals are given in the
 following table beside the mean of section 4. They were measured by
-``scripts/check_views.py`` in the flat sessions of section 5.3 on the views of
-r16, from an ideal clock pin and without derate.
+``scripts/check_views.py`` in the flat sessions of section 5.3, from an
+ideal clock pin and without derate.
 
 ==========  ======  ==============  =========================
 Clock       Corner  Mean (ns)       Reference register (ns)
 ==========  ======  ==============  =========================
-core_clk    slow    2.778           2.790
-core_clk    typ     1.832           1.849
-core_clk    fast    1.306           1.324
-rx_clk      slow    0.415           0.415
-rx_clk      typ     0.273           0.272
+core_clk    slow    2.545           2.545
+core_clk    typ     1.671           1.672
+core_clk    fast    1.189           1.189
+rx_clk      slow    0.418           0.418
+rx_clk      typ     0.275           0.275
 rx_clk      fast    0.193           0.193
 ==========  ======  ==============  =========================
 
 A later database may take other reference registers, and the table must then
-be read again from the SDC and the read-back. The core_clk reference of r16 is
-not that of r13 (``g_bank[0].u_sram.read_issued$_DFF_P_``).
+be read again from the SDC and the read-back. Release 1.1's views (run r16)
+had ``u_localizer.staged_high[6]$_DFFE_PN0P_`` and
+``u_cdc.entry[9][6]$_DFFE_PP_``.
 
 5.3 Read-back
 -------------
@@ -293,18 +294,18 @@ the SDC's port constraints moved to the top as in section 5.2. Exceptions on
 pins inside the block, the derate and the driver on the clock ports are left
 out of both, and every port slack of the wrapper must lie within 0.05 ns of
 the flat one. The results are given in the following table, from
-``scripts/check_views.py`` on the views of r16 written at commit d71ee54.
+``scripts/check_views.py``.
 
 ======  ======  ===============  ================  ========  ===================================  ======
 Mode    Corner  Inputs, setup    Outputs, late     Slacks    Largest difference (ns)              Result
                 and hold         and early
 ======  ======  ===============  ================  ========  ===================================  ======
-func    slow    19               45                128       +0.006, scan_out[3] setup            pass
-func    typ     19               45                128       -0.006, scan_out[3] hold             pass
-func    fast    19               45                128       -0.007, scan_out[3] hold             pass
-shift   slow    21               45                132       +0.006, scan_out[3] setup            pass
-shift   typ     21               45                132       -0.006, scan_out[3] hold             pass
-shift   fast    21               45                132       -0.007, scan_out[3] hold             pass
+func    slow    19               45                128       +0.008, scan_out[5] setup            pass
+func    typ     19               45                128       -0.009, scan_out[1] hold             pass
+func    fast    19               45                128       -0.010, scan_out[5] hold             pass
+shift   slow    21               45                132       +0.008, scan_out[5] setup            pass
+shift   typ     21               45                132       -0.009, scan_out[1] hold             pass
+shift   fast    21               45                132       -0.010, scan_out[5] hold             pass
 ======  ======  ===============  ================  ========  ===================================  ======
 
 The difference is the top's slack less the flat one. In ``func`` the inputs
@@ -317,26 +318,22 @@ because each check table is set at the transition and delay that the SDC's
 ``sg13g2_buf_4`` gives, and the largest differences are those of the output
 arcs.
 
-With scalar setup and hold values taken at an ideal port edge, as in the
-views of release 1.0, core_rst_n failed in ``shift`` at slow on r13, r14 and
-r16. Its pin loads the port driver with 0.217 pF, and its recovery slack was
-11.671 ns against 11.611 ns flat, 0.060 ns optimistic, and its removal slack
-0.787 ns against 0.844 ns flat. Away from the SDC's driver the tables follow
-the ideal ramps, and their accuracy there was measured in ``shift`` at slow
-with other drivers on the data inputs. ``sg13g2_buf_1`` gives core_rst_n a rising transition
-of 1.37 ns in place of 0.36 ns, and its recovery slack at the top is then
-0.059 ns below the flat one, where the scalars were 0.283 ns above it.
-``sg13g2_buf_16`` gives 0.10 ns, and the slack is 0.037 ns above the flat
-one, against 0.004 ns with the scalars. Every other input stays within
-0.023 ns with either driver. A chip whose driver gives core_rst_n a
-transition far from 0.36 ns at slow should time that port flat.
+Away from the SDC's driver the tables follow the ideal ramps. Their accuracy
+there was measured on release 1.1's views (run r27), in ``shift`` at slow
+with other drivers on the data inputs, and was not measured again on these
+views. ``sg13g2_buf_1`` gave core_rst_n a rising transition of 1.37 ns in
+place of 0.36 ns, and its recovery slack at the top was then 0.059 ns below
+the flat one. ``sg13g2_buf_16`` gave 0.10 ns, and the slack was 0.037 ns
+above the flat one. Every other input stayed within 0.023 ns with either
+driver. A chip whose driver gives core_rst_n a transition far from that of
+the SDC's ``sg13g2_buf_4`` should time that port flat.
 
 The models hold no derate. With the SDC's 5% derate the flat slacks at the
-ports are lower than without it by up to 0.35 ns in ``func`` (scan_in[7] at
-slow) and 0.67 ns in ``shift`` (core_rst_n at slow). A chip's derate reaches
-the model's clock-to-output arcs but not the block's paths behind its setup
-and hold values, so a top level that uses the models must keep that margin
-at the block's inputs or time the block flat.
+ports are lower than without it by up to 0.30 ns in ``func`` (scan_in[3]
+setup at slow) and 0.35 ns in ``shift`` (core_rst_n recovery at slow). A
+chip's derate reaches the model's clock-to-output arcs but not the block's
+paths behind its setup and hold values, so a top level that uses the models
+must keep that margin at the block's inputs or time the block flat.
 
 6 Resets
 ========
@@ -354,8 +351,8 @@ The block has full scan with mux-D flops in eight chains. In ``shift``
 test_mode and scan_en are 1 and both clocks run at 40 ns, and in ``func``
 both are 0. The chains are given in the following table, from
 ``edgel_linker_scan.txt``, which ``scripts/views.py`` traced through the
-netlist of r16. The chains hold all 7,430 scan flops, and no chain inverts
-its data.
+netlist. The chains hold all 7,433 scan flops, and no chain inverts its
+data.
 
 =====  ===========  ============  ========  ======
 Chain  Scan input   Scan output   Clock     Flops
@@ -367,7 +364,7 @@ Chain  Scan input   Scan output   Clock     Flops
 4      scan_in[4]   scan_out[4]   core_clk  1,036
 5      scan_in[5]   scan_out[5]   core_clk  1,036
 6      scan_in[6]   scan_out[6]   core_clk  1,036
-7      scan_in[7]   scan_out[7]   core_clk  1,033
+7      scan_in[7]   scan_out[7]   core_clk  1,036
 =====  ===========  ============  ========  ======
 
 8 Differences between the revisions
