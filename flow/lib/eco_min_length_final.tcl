@@ -10,8 +10,9 @@
 # u_splitter.buffer to g_bank[2]'s A_MEN, went from 95 fF (r22) to 124 fF that
 # way, and setup at func slow from +0.0145 to -0.054 ns, after the repair's
 # last look. As the base's eco_final stage does, this session loads the
-# repair's result with the extraction of its wires alone and repairs setup by
-# sizing only; hold is left as the repair made it. Sizing makes no new net, so
+# repair's result with the extraction of its wires alone and repairs setup,
+# and SRAM pins near their slew limit, by sizing only; hold is left as the
+# repair made it. Sizing makes no new net, so
 # every net keeps its extracted wires; a resized cell's nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -57,6 +58,89 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners sized
+
+# SRAM input pins near their slew limit
+# The SRAMs' input pins allow 0.5952 ns at slow, where a cell's pins allow
+# 2.5 ns. In r53's revision sign-off A_REN of g_bank[1] read 0.6016 ns: its
+# driver _185432_, an sg13g2_nor2_1, took a 1.578 ns edge from _169059_,
+# another nor2_1 on a 124 fF net round the bank, whose wire the repair's
+# routing had lengthened (0.5608 ns and 107 fF in the base). The repair's
+# repair_design saw that net before its neighbours were routed again. Each
+# SRAM input pin above 90% of the limit has its driver, and the driver of any
+# input of it whose edge is above 0.5 ns, sized up by one drive; sizing makes
+# no new net, so every net keeps its extracted wires.
+set sram_pin_slew_limit 0.5952
+set sram_pin_slew_share 0.9
+set slow_input_edge     0.5
+proc stronger_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $drive && [llength [get_lib_cells -quiet */${family}_$next]] > 0} {
+      return ${family}_$next
+    }
+  }
+  return ""
+}
+proc size_up_driver {pin reason} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[string match clk* [$inst getName]]} {
+      continue
+    }
+    set stronger [stronger_master $inst]
+    if {$stronger eq ""} {
+      error "ECO min length final: no stronger drive of [[$inst getMaster] getName] for [$inst getName] ($reason)"
+    }
+    puts [format "ECO min length final slew: %s (%s, %.3f ns) becomes %s for %s" [get_full_name $driver] \
+            [[$inst getMaster] getName] [get_property $driver slew_max] $stronger $reason]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+    return 1
+  }
+  return 0
+}
+set slew_sized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$iterm getName /]]
+      if {[get_property $pin slew_max] > $sram_pin_slew_share * $sram_pin_slew_limit} {
+        lappend slow_pins $pin
+      }
+    }
+  }
+  if {[llength $slow_pins] == 0} {
+    break
+  }
+  foreach pin $slow_pins {
+    set name [get_full_name $pin]
+    puts [format "ECO min length final slew: %s at %.3f ns, pass %d" $name [get_property $pin slew_max] $pass]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+        if {[get_property $input slew_max] > $slow_input_edge} {
+          incr slew_sized [size_up_driver $input "the input [get_full_name $input] of the driver of $name"]
+        }
+      }
+    }
+    incr slew_sized [size_up_driver $pin $name]
+  }
+}
+puts "ECO min length final: $slew_sized drivers sized up for SRAM pin slew"
+report_corners "slew"
 
 eco_legalize $block $state
 lassign [eco_release_wires $block $state] changed dirty
