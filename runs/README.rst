@@ -69,6 +69,9 @@ r52    9c7227d   CI, global place    68,302          -           -         -    
 r51c   6448a78   last ECO round      68,302          +0.1005     0         -0.0113   -           -      -           r46_mended_base.rst
 r51d   6448a78   last ECO round      68,302          +0.1010     0         -0.0110   -           -      -           r46_mended_base.rst
 r51e   6448a78   last ECO rounds     68,302          +0.1010     0         +0.0451   -           -      -           r46_mended_base.rst
+r53    6448a78   make signoff        68,302          +0.1010     0         +0.0451   0           0      1,260,050   r53_mended_signoff.rst
+r53e   6448a78   revision sign-off   -               -           -         -         -           -      -           r53_mended_signoff.rst
+r54    6448a78   placement reading   -               -0.247      -1.887    -         -           -      -           r53_mended_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r47 runs the
@@ -78,7 +81,8 @@ layout and base sign-off, with its last ECO round run three times (r46a,
 r46b, r46) and the revision's edit and repair on it (r46e). r50 rebuilt
 release 1.1's global placement to recover its pin positions, and r51 lays
 the mended RTL out again with them, with its ECO stage run again (r51c) and
-its last round changed twice (r51d, r51e). r32a, r32 and
+its last round changed twice (r51d, r51e). r53 signs off r51's base and
+writes its views, and its revision build (r53e) failed one slew item. r32a, r32 and
 r33 are CI runs from clean clones with the flow stopped at global placement.
 r32a failed the floorplan check, and r32 and r33 passed. r31 reads setup of r30's
 placement database in each mode, and its figures are those of ``func`` at
