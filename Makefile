@@ -197,8 +197,9 @@ eco-synth:
 
 # The ECO starts from a copy of the base's final database. The edit's result
 # is kept as 5_5_edit.odb with its extraction, and a repair with those wires
-# makes 5_route.odb, kept as 5_6_repair.odb; a last sizing step on the
-# repair's own extraction makes 5_route.odb again, which the flow's finishing
+# makes 5_route.odb, kept as 5_6_repair.odb; a last sizing step in two
+# passes, each on the extraction of the step before, makes 5_route.odb again,
+# which the flow's finishing
 # steps read. The revision's
 # timing is read one corner a session.
 ECO_EDIT_DIGEST = cat $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/1_2_yosys.v $(ECO_INPUTS) \
@@ -230,10 +231,12 @@ eco-revision: finish eco-synth
 	echo "eco-revision: repair from $$($(NOW))"; \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_6_min_length_repair && \
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb && \
-	echo "eco-revision: last sizing from $$($(NOW))" && \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
-	  RUN_LOG_NAME_STEM=5_7_min_length_final && \
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb || exit 1; \
+	for pass in 1 2; do \
+	  echo "eco-revision: last sizing, pass $$pass, from $$($(NOW))" && \
+	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
+	    RUN_LOG_NAME_STEM=5_7_min_length_final_$$pass ECO_FINAL_PASS=$$pass || exit 1; \
+	done; \
 	echo "eco-revision: finishing from $$($(NOW))" && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish && \
 	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/scan_records.tcl RUN_LOG_NAME_STEM=6_scan_records && \

@@ -20,7 +20,17 @@ source flow/lib/corner_spef.tcl
 source flow/lib/eco_reroute.tcl
 
 set spef $::env(RESULTS_DIR)/5_5_min_length.spef
-foreach path [list $::env(RESULTS_DIR)/5_6_repair.odb $spef] {
+# The step runs twice. The second pass loads the first's routed result with
+# its extraction, since a net whose pins change loses its extracted wires in
+# the timer and the router redraws neighbours of the nets it routes again: in
+# r56 the first pass's SRAM pin sizing left +0.056 ns at func slow on its
+# estimate and -0.290 ns once routed, at g_bank[2]'s A_ADDR[5].
+set pass $::env(ECO_FINAL_PASS)
+if {$pass ni {1 2}} {
+  error "ECO min length final: unknown pass '$pass'"
+}
+set input [expr {$pass == 1 ? "5_6_repair.odb" : "5_7_final_1.odb"}]
+foreach path [list $::env(RESULTS_DIR)/$input $spef] {
   if {![file exists $path]} {
     error "ECO min length final: missing $path"
   }
@@ -30,7 +40,7 @@ foreach path [list $::env(RESULTS_DIR)/5_6_repair.odb $spef] {
 set setup_margin 0.05
 
 set ::env(CORNERS) {slow typ fast}
-load_design 5_6_repair.odb 5_route.sdc
+load_design $input 5_route.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [corner_spef_name $spef $corner]
@@ -42,7 +52,8 @@ set block [ord::get_db_block]
 
 proc report_corners {title} {
   foreach corner $::env(CORNERS) {
-    puts [format "ECO min length final %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $title $corner \
+    puts [format "ECO min length final %s %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $::env(ECO_FINAL_PASS) \
+            $title $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
@@ -106,7 +117,7 @@ proc size_up_driver {pin reason} {
   return 0
 }
 set slew_sized 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set slew_pass 1} {$slew_pass <= 3} {incr slew_pass} {
   set slow_pins {}
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -127,7 +138,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   foreach pin $slow_pins {
     set name [get_full_name $pin]
-    puts [format "ECO min length final slew: %s at %.3f ns, pass %d" $name [get_property $pin slew_max] $pass]
+    puts [format "ECO min length final slew: %s at %.3f ns, pass %d" $name [get_property $pin slew_max] $slew_pass]
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
@@ -145,10 +156,11 @@ report_corners "slew"
 eco_legalize $block $state
 lassign [eco_release_wires $block $state] changed dirty
 puts "ECO min length final: $changed cells resized or moved, $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_final.rpt
-eco_route 5_7_min_length_final
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_final_$pass.rpt
+eco_route 5_7_min_length_final_$pass
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_7_final_$pass.odb
+file copy -force $::env(RESULTS_DIR)/5_7_final_$pass.odb $::env(RESULTS_DIR)/5_route.odb
 
 # Extraction of the result, under the stem that the revision's timing and
 # views read
