@@ -183,10 +183,10 @@ Splitter island   B0, B1 over B2, B3                         1,615.62 to 2,469.0
 -----------
 
 The specification allows a static drop of 3% per rail, fed at the block's
-pins. Sign-off of run r16 found 0.197% (2.36 mV) on VDD and 0.316% (3.79 mV)
-on VSS, at the 97.7 mW of the workload at the typical corner, with ideal
+pins. Sign-off of run r53 found 0.293% (3.51 mV) on VDD and 0.169% (2.03 mV)
+on VSS, at the 97.85 mW of the workload at the typical corner, with ideal
 supplies at the 102 VDD and 105 VSS pin shapes on TopMetal1. The block thus
-uses about 7% of the chip's budget on VDD and 11% on VSS.
+uses about 10% of the chip's budget on VDD and 6% on VSS.
 
 4 Clocks
 ========
@@ -378,39 +378,40 @@ removes. They join named clock tree leaves and three core_clk scan chains
 between neighbouring flops. The SRAMs, ports, pins, clock tree and power grid
 stay as they are in the base revision, so sections 3 and 6 hold for both.
 
-The revision is signed off: run r26 (``make signoff-eco`` of commit 5ad96bf)
-read run r25's database with the whole sign-off command and gave SIGNOFF
-PASS, and its own checks passed (runs/r26_release_signoff.rst). The figures
-below come from that run; the clock figures and the chain lengths from
-``make views-eco`` on the same database (scripts/clock_report.py).
+The revision is signed off: run r57 (``make signoff-eco`` of commit 601d965
+on the final database of r51) gave SIGNOFF PASS, and its own checks passed
+(runs/r53_mended_signoff.rst). The figures below come from runs r53 and
+r57; the clock figures and the chain lengths from ``make views`` and ``make
+views-eco`` (scripts/clock_report.py), and the cell counts from
+scripts/revision_picture.py.
 
 =====================================  =======================  ======================
-Figure                                 Base (r16)               Minimum length (r25)
+Figure                                 Base (r53)               Minimum length (r57)
 =====================================  =======================  ======================
-Cells added against the base           -                        145 (at most 150)
-Start cells moved                      -                        47 (at most 300)
-Start cells resized                    -                        83
-Antenna diodes added                   -                        50 (not counted above)
-Scan flops                             7,430                    7,468
-Setup at func slow, max RC             +0.054 ns                +0.0644 ns
-Hold at func fast, min RC              +0.056 ns                +0.056 ns
-Segment loop setup at slow             +0.121 ns                +0.285 ns
-Largest clock pin slew, typical        38.7 ps                  127.3 ps
-core_clk insertion delay, slow, max    3.052 ns                 3.071 ns
-core_clk register skew, slow           0.745 ns                 0.761 ns
-Static drop, VDD and VSS               0.197%, 0.316%           0.197%, 0.317%
-Power on the workload, typical         97.7 mW                  98.1 mW
+Cells added against the base           -                        123 (at most 150)
+Start cells moved                      -                        36 (at most 300)
+Start cells resized                    -                        21
+Antenna diodes added                   -                        34 (not counted above)
+Scan flops                             7,433                    7,471
+Setup at func slow, max RC             +0.1010 ns               +0.0127 ns
+Hold at func fast, min RC              +0.0451 ns               +0.0548 ns
+Segment loop setup at slow             +0.506 ns                +0.414 ns
+Largest clock pin slew, typical        36.4 ps                  99.1 ps
+core_clk insertion delay, slow, max    2.888 ns                 2.893 ns
+core_clk register skew, slow           0.795 ns                 0.799 ns
+Static drop, VDD and VSS               0.293%, 0.169%           0.293%, 0.169%
+Power on the workload, typical         97.85 mW                 98.16 mW
 =====================================  =======================  ======================
 
-The revision's new flops lengthen two chains: chain 1 holds 1,056 flops and
-chain 7 1,051, and the other chains are as in section 7. The antenna diodes
-count is that of scripts/revision_picture.py, which marks the added, moved
-and resized cells on doc/layout_revision.png, shown below.
+The revision's new flops lengthen three chains: chain 2 holds 1,044 flops,
+chain 5 1,046 and chain 6 1,056, and the other chains are as in section 7.
+The antenna diode count is that of scripts/revision_picture.py, which marks
+the added, moved and resized cells on doc/layout_revision.png, shown below.
 
 .. image:: layout_revision.png
    :width: 600
 
-The picture shows the minimum-length revision (run r25) with the cells that
+The picture shows the minimum-length revision (run r57) with the cells that
 its ECO added (red), the antenna diodes it added (orange), the base cells it
 moved (blue) and those it resized in place (green), each drawn as a 14 um
 square. The grey blocks are the SRAMs. ``make revision-picture`` writes it

@@ -72,6 +72,9 @@ r51e   6448a78   last ECO rounds     68,302          +0.1010     0         +0.04
 r53    6448a78   make signoff        68,302          +0.1010     0         +0.0451   0           0      1,260,050   r53_mended_signoff.rst
 r53e   6448a78   revision sign-off   -               -           -         -         -           -      -           r53_mended_signoff.rst
 r54    6448a78   placement reading   -               -0.247      -1.887    -         -           -      -           r53_mended_signoff.rst
+r55    6448a78   CI, global place    68,302          -           -         -         -           -      -           r53_mended_signoff.rst
+r56    6448a78   revision sign-off   69,038          -0.2897     -2.875    +0.0547   -           -      -           r53_mended_signoff.rst
+r57    6448a78   revision sign-off   69,038          +0.0127     0         +0.0548   0           0      1,264,136   r53_mended_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r47 runs the
@@ -82,7 +85,9 @@ r46b, r46) and the revision's edit and repair on it (r46e). r50 rebuilt
 release 1.1's global placement to recover its pin positions, and r51 lays
 the mended RTL out again with them, with its ECO stage run again (r51c) and
 its last round changed twice (r51d, r51e). r53 signs off r51's base and
-writes its views, and its revision build (r53e) failed one slew item. r32a, r32 and
+writes its views, and its revision build (r53e) failed one slew item. r56
+mended that pin and missed setup, and r57 signs off the revision with its
+last sizing in two passes. r32a, r32 and
 r33 are CI runs from clean clones with the flow stopped at global placement.
 r32a failed the floorplan check, and r32 and r33 passed. r31 reads setup of r30's
 placement database in each mode, and its figures are those of ``func`` at
@@ -245,6 +250,11 @@ misses (runs/r17_min_length_repair.rst).
 
 The items below are closed, each with the runs that closed it.
 
+- The mended RTL (commit 6448a78) is signed off on r51's layout, which
+  keeps release 1.1's pin positions: the base in r53 (SIGNOFF PASS, 29
+  checks) and the minimum-length revision in r57 (SIGNOFF PASS, 30 checks,
+  123 cells added and 36 moved), with the views of both written and read
+  back (runs/r53_mended_signoff.rst, runs/r46_mended_base.rst).
 - One ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder,
   run alone (r30, commit 65ed3c9): SIGNOFF PASS for ``edgel_linker`` (29
   checks) and ``edgel_linker_eco`` (30 checks), every own check passed, and
@@ -373,15 +383,6 @@ The items below are closed, each with the runs that closed it.
 Open items in detail
 ====================
 
-- The mended RTL (commit 6448a78 and later) is not signed off and has no
-  run of record. Its first layout, r46, met setup and hold in the flow's own
-  check after the last ECO round was changed (+0.0878 ns at func slow,
-  +0.0287 ns hold at func fast), but its pin placement moved 68 of the 71
-  signal pins along their edges. r51 lays it out again with release 1.1's
-  pin positions (commit 866576a). The revision's edit on r46 added 111
-  cells and its repair 3 (r46e). Both levels need ``make signoff
-  SIGNOFF_RECORD=--record`` on r51's databases, then the views and the
-  integration notes' figures (runs/r46_mended_base.rst).
 - The 125 MHz grade is deferred. Its runs r34 to r45 were made on release
   1.1's RTL, and the changes since (the RTL, the pin positions and the last
   ECO round) reach its flow too. It is not closed and has no run of record. Its

@@ -104,3 +104,96 @@ built again.
 Commit 686ad10 makes the revision's last sizing size up, on the extracted
 wires, the driver of each SRAM input pin above 90% of the limit and the
 driver of any of that driver's inputs with an edge above 0.5 ns.
+
+Revision's second build (r56)
+=============================
+
+``make signoff-eco SIGNOFF_RECORD=--record`` at commit 686ad10 (ten cores)
+took the edit at its digest and ran the repair and the last sizing again.
+The repair's figures equalled r53e's, and the last sizing sized up five
+drivers for two SRAM pins:
+
+- A_REN of g_bank[1] at 0.602 ns: place26979 to sg13g2_buf_2, _169059_
+  (1.578 ns edge) and _185432_ to sg13g2_nor2_2;
+- A_MEN of g_bank[3] at 0.563 ns: _185456_ (1.831 ns edge) to
+  sg13g2_nor2_2 and _185465_ to sg13g2_a21oi_2.
+
+Its estimate stayed at +0.0563 ns, but the revision's timing after routing
+read -0.2897 ns at func slow, and sign-off's ``slack`` failed at the same
+place::
+
+    fail setup/func/slow_1p08V_125C: -0.28968 ns (at least 0), u_splitter.threshold[30]$_DFF_P_/Q to g_bank[2].u_sram.u_macro/A_ADDR[5]; 39 of 15762 endpoints miss, by 2.875 ns in all
+
+``electrical`` passed. The path runs through the edit's
+eco_min_length_137111 (sg13g2_nor2_2, 201 fF, 0.99 ns) and _171023_
+(sg13g2_a21oi_2 on a 171 fF net, 1.119 ns edge). The step routed 14 nets
+again, and the detailed router began with 147 violations and redrew their
+neighbours. The sizing session had timed the changed nets with no wire.
+The sign-off was stopped after 5 minutes.
+
+Commit 601d965 runs the last sizing twice, the second pass on the first's
+routed result and its extraction, as the base's two last rounds do.
+
+CI (r55)
+========
+
+``.ci/run`` from a clean clone of commit 686ad10 with an empty HOME, pinned
+to five cores beside r56's build, exited 0 after 761 s (12 min 41 s).
+Synthesis took 5.9 minutes for each grade side by side, and the global
+placements 5.4 and 5.5 minutes. The global placements have the digests
+dcf547123d09dc25dea7 (equal to r51's) and 1cdca4aafaa6947cfbf3 (the grade,
+equal to r52's).
+
+Revision of record (r57)
+========================
+
+``make signoff-eco SIGNOFF_RECORD=--record`` at commit 601d965, on fourteen
+cores with NUM_CORES = 8 and ECO_JOBS = 12, took the edit at its digest and
+ran the repair (equal to r56's) and the last sizing in two passes:
+
+==========  ===================  ===================  ==========================
+Pass        Setup before (ns)    Setup sized (ns)     Cells resized or moved
+==========  ===================  ===================  ==========================
+1           +0.0099              +0.0563              6 (5 drivers for SRAM pins)
+2           -0.2898              +0.0542              16
+==========  ===================  ===================  ==========================
+
+Pass 2 found no SRAM pin above 90% of its slew limit. The revision's
+timing after routing read +0.0127 ns of setup at func slow and +0.0548 ns
+of hold at fast. The build ended at 18:48:23 and the sign-off ran from
+18:48:46 to 19:47:41 UTC (59 minutes, drc 3,522 s), with the verdict::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS edgel_linker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` found no change of ports, pins, pin order, outline, clock tree or
+TopMetal1. The own checks passed by 19:49:52: the clock tree check, the
+scan shift check on the eight chains, and the segment loop at +0.414 ns
+setup at slow and +1.086 ns hold at fast. The record renewed the
+revision's 15 rows of runs/signoff.csv.
+
+====================================  ===========================================
+Figure                                Minimum length (r57)
+====================================  ===========================================
+Setup, func slow / typ / fast         +0.0127 / +2.3299 / +2.8653 ns
+Hold, func slow / typ / fast          +0.1358 / +0.0925 / +0.0548 ns
+Setup and hold, shift slow            +6.1846 ns, +0.2592 ns
+Hold, shift typ / fast                +0.1575 / +0.0907 ns
+Clock pin slew, typical               99.1 ps
+Register clock skew, port skew        0.799 ns, 0.455 ns
+Static IR drop                        0.293% VDD, 0.169% VSS
+Power on the workload, typical        98.16 mW
+Logic cells, placed cells             69,038, 86,480
+Standard-cell area                    1,264,136 um2
+Wire length                           4,043,761 um
+Bench, coverage                       16 of 16 items; 99.70% lines, 98.47%
+                                      branches
+Mutants                               90% of 30, 85% of 20 in control
+====================================  ===========================================
+
+``make revision-picture`` counted, against the base's final DEF, 123 cells
+added, 34 antenna diodes added, 36 cells moved and 21 resized in place,
+within the limits of 150 added and 300 moved. ``make views-eco
+check-views-eco`` ran on one core beside the sign-off and passed: 86,557
+routed signal nets, 7,471 scan flops, every port slack at the top within
+0.010 ns of the flat one.
