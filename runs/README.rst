@@ -75,6 +75,7 @@ r54    6448a78   placement reading   -               -0.247      -1.887    -    
 r55    6448a78   CI, global place    68,302          -           -         -         -           -      -           r53_mended_signoff.rst
 r56    6448a78   revision sign-off   69,038          -0.2897     -2.875    +0.0547   -           -      -           r53_mended_signoff.rst
 r57    6448a78   revision sign-off   69,038          +0.0127     0         +0.0548   0           0      1,264,136   r53_mended_signoff.rst
+r58    6448a78   CI, global place    68,302          -           -         -         -           -      -           r53_mended_signoff.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r47 runs the

@@ -197,3 +197,10 @@ within the limits of 150 added and 300 moved. ``make views-eco
 check-views-eco`` ran on one core beside the sign-off and passed: 86,557
 routed signal nets, 7,471 scan flops, every port slack at the top within
 0.010 ns of the flat one.
+
+CI (r58)
+========
+
+``.ci/run`` from a clean clone of commit 1236c44 with an empty HOME, pinned
+to five cores of an otherwise idle machine, exited 0 after 806 s (13 min
+26 s), with the same two global placement digests.
