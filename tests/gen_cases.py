@@ -1008,14 +1008,17 @@ def flat_middle(W, H, seed):
 
 def part_reset_phase(stim):
     """rx_rst_n alone, held 40 ns, asserted at spread phases of core_clk in
-    a frame, after a packet's tenth body byte, after a start of frame and
-    while the input waits. The packet repeats the staged settings, so it
-    gives the same frames whether the reset drops it or not.
+    a frame, after a packet's fourth and tenth body bytes, after a start of
+    frame and while the input waits. The packet repeats the staged settings,
+    so it gives the same frames whether the reset drops it or not; cut after
+    its fourth byte it is dropped with no flag.
 
     A zero-delay simulation cannot show a decoder flop that takes the reset
     one cycle apart from another, so the ports see no race here. The RTL
-    assertion bench binds in a check that the decoder's reset input changes
-    only at a core_clk rising edge."""
+    assertion bench binds in a check that the decoder's reset input and its
+    input stage change only at a core_clk rising edge. In a row or a packet
+    the reset finds the crossing's valid low at phases of about 0.5 to 0.65,
+    so the cuts in a packet keep clear of them."""
     W = STORM_W
     H = STORM_H
     body = settings_body(H, W)
@@ -1039,6 +1042,11 @@ def part_reset_phase(stim):
 
     # the forced strip of the last cut frame ends before the next early end
     stim.idle(600)
+    for phase in phases[1::2]:
+        idle_to_phase(stim, phase, 5)
+        stim.marker()
+        stim.extend(word(data=byte) for byte in body[:4])
+        rx_reset()
     for phase in phases[1::4]:
         idle_to_phase(stim, phase, len(body) + 1)
         stim.packet(body)
