@@ -53,21 +53,47 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/edgel_linker/base
         check-clock-tree scan-shift loop-slack placement-timing views eco-synth eco-revision reset-xcheck early signoff signoff-base \
         signoff-eco ci ci-steps clean
 
-all: finish
+all: mend
 
 # ============================================================================
 # Flow
 # ============================================================================
 
+# The layout is built from the layout RTL, which is the tree's RTL with the
+# input stage's change (eco/input_stage.patch) taken back out. The change is
+# then made by a functional ECO on the layout's final database (target mend),
+# whose result is the signed-off base. A hunk that needs fuzz or lands at an
+# offset fails the target. Files are rewritten only when their content
+# changes, because stage digests may be read beside this target.
+LAYOUT_RTL       = $(WORK_HOME)/layout-rtl
+LAYOUT_RTL_FILES = $(addprefix $(LAYOUT_RTL)/,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: layout-rtl
+layout-rtl:
+	@fresh=$$(mktemp -d $(abspath $(WORK_HOME))/layout-rtl.XXXXXX) && mkdir -p $$fresh/rtl $(LAYOUT_RTL)/rtl && \
+	cp rtl/*.sv $$fresh/rtl/ && \
+	if ! patch -d $$fresh -p1 --reverse --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/input_stage.patch \
+	       > $$fresh/patch.log 2>&1 || grep -Eiq 'offset|fuzz|reject|fail' $$fresh/patch.log \
+	       || ls $$fresh/rtl/*.rej $$fresh/rtl/*.orig > /dev/null 2>&1; then \
+	  cat $$fresh/patch.log; rm -rf $$fresh; echo "layout-rtl: eco/input_stage.patch does not come out of rtl/"; exit 1; \
+	fi; \
+	for file in $$fresh/rtl/*.sv; do \
+	  cmp -s $$file $(LAYOUT_RTL)/rtl/$$(basename $$file) || cp $$file $(LAYOUT_RTL)/rtl/; \
+	done; \
+	for file in $(LAYOUT_RTL)/rtl/*.sv; do \
+	  [ -f $$fresh/rtl/$$(basename $$file) ] || rm -f $$file; \
+	done; \
+	rm -rf $$fresh
+
 # A stage runs again only when the content of its inputs changed, so a fresh
 # checkout reuses the results of an earlier run in the same build folder.
 NUM_CORES ?= 8
 STAGE = python3 scripts/flow_stage.py --results $(RESULTS) --stamps $(WORK_HOME)/stamps --threads $(NUM_CORES) \
-        $(foreach config,$(CONFIGS),--config $(config)) $(STAGE_INPUTS)
+        --layout-rtl $(LAYOUT_RTL)/rtl $(foreach config,$(CONFIGS),--config $(config)) $(STAGE_INPUTS)
 
 # The flow's own make runs its steps in order, so it gets no job slots of ours
-synth floorplan place_gp place cts route_gr route eco eco_final finish:
-	MAKEFLAGS= MFLAGS= $(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES)
+synth floorplan place_gp place cts route_gr route eco eco_final finish: layout-rtl
+	MAKEFLAGS= MFLAGS= $(STAGE) $@ -- $(ORFS) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(LAYOUT_RTL_FILES)"
 
 # CI holds the global placement to the plan, once the chains are stitched
 check-floorplan: place_gp
@@ -83,15 +109,15 @@ clock-report-cts: cts
 	python3 scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(SDC) --rc $(LAYER_RC) \
 	  --work $(WORK_HOME)/clock-report-cts --threads 3
 
-scan-shift: finish
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
+scan-shift: mend
+	python3 scripts/scan_shift.py $(MEND_RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift
 
 # Slack of the segment loop at each corner, one corner a session
 LOOP_THREADS ?= $(NUM_CORES)
 
-loop-slack: finish
+loop-slack: mend
 	for corner in slow typ fast; do \
-	  FLOW_HOME=$(FLOW_HOME) LOOP_SDC=$(SDC) LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/5_4_eco_final_$$corner.spef \
+	  FLOW_HOME=$(FLOW_HOME) LOOP_SDC=$(SDC) LOOP_ODB=$(MEND_RESULTS)/6_final.odb LOOP_SPEF=$(basename $(MEND_SPEF))_$$corner.spef \
 	    LOOP_CORNER=$$corner openroad -no_splash -exit -threads $(LOOP_THREADS) scripts/loop_slack.tcl \
 	    > $(WORK_HOME)/loop-slack-$$corner.log 2>&1 || { tail -5 $(WORK_HOME)/loop-slack-$$corner.log; exit 1; }; \
 	  grep '^segment loop' $(WORK_HOME)/loop-slack-$$corner.log; \
@@ -137,8 +163,9 @@ placement-timing: place
 # copied or patched database is never rebuilt from the RTL first. Each timing
 # model and each clock measurement has one corner in a session of its own.
 views:
-	python3 scripts/views.py --results $(RESULTS) --func-period $(CORE_PERIOD) -- $(ORFS) NUM_CORES=$(NUM_CORES)
-	python3 scripts/clock_report.py --views $(RESULTS)/views --work $(WORK_HOME)/clock-report --threads $(NUM_CORES)
+	python3 scripts/views.py --results $(MEND_RESULTS) --spef-stem $(notdir $(basename $(MEND_SPEF))) \
+	  --func-period $(CORE_PERIOD) -- $(MEND_ORFS)
+	python3 scripts/clock_report.py --views $(MEND_RESULTS)/views --work $(WORK_HOME)/clock-report --threads $(NUM_CORES)
 
 .PHONY: check-views
 PYTHON_EXE ?= python3
@@ -146,7 +173,7 @@ PYTHON_EXE ?= python3
 # The views read back as chip integration reads them; the layout part needs
 # the klayout module
 check-views:
-	$(PYTHON_EXE) scripts/check_views.py --results $(RESULTS) --work $(WORK_HOME)/check-views --threads $(NUM_CORES)
+	$(PYTHON_EXE) scripts/check_views.py --results $(MEND_RESULTS) --work $(WORK_HOME)/check-views --threads $(NUM_CORES)
 
 # The same for the minimum length revision's final database
 .PHONY: views-eco check-views-eco
@@ -162,93 +189,118 @@ check-views-eco:
 # klayout module
 .PHONY: revision-picture
 revision-picture:
-	$(PYTHON_EXE) scripts/revision_picture.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def doc/layout_revision.png
+	$(PYTHON_EXE) scripts/revision_picture.py $(MEND_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def doc/layout_revision.png
 
 # ============================================================================
-# Minimum length revision
+# Functional ECOs
 # ============================================================================
 
-# The revision is synthesized from the patched RTL and built by an ECO on the
-# base's final database, in a results folder of its own
+# The base is the layout's final database with the input stage added by an
+# ECO (mend), and the minimum length revision an ECO on the base. Each is
+# synthesized from its own RTL and built in a results folder of its own. Each
+# step runs again only when the content of its inputs changed: a digest of
+# them is kept beside the results.
+MEND_WORK    = $(WORK_HOME)/mend
+MEND_VARIANT = input_stage
+MEND_RESULTS = $(MEND_WORK)/results/ihp-sg13g2/edgel_linker/$(MEND_VARIANT)
+MEND_ORFS    = $(ORFS) WORK_HOME=$(MEND_WORK) FLOW_VARIANT=$(MEND_VARIANT) NUM_CORES=$(NUM_CORES)
+MEND_SPEF    = $(MEND_RESULTS)/5_5_input_stage.spef
+
 ECO_WORK    = $(WORK_HOME)/eco
 ECO_VARIANT = min_length
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/edgel_linker/$(ECO_VARIANT)
 ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
-# Each step runs again only when the content of its inputs changed: a digest
-# of them is kept beside the results.
-ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) eco/min_length.patch $(CONFIGS)
-ECO_INPUTS       = flow/lib/eco_min_length.tcl flow/lib/eco_min_length_timing.tcl scripts/eco_min_length.py \
-                   flow/lib/eco_reroute.tcl flow/lib/leaf_groups.tcl flow/lib/corner_spef.tcl $(CONFIGS)
+EDIT_INPUTS   = flow/lib/eco_edit.tcl scripts/eco_difference.py flow/lib/eco_reroute.tcl flow/lib/leaf_groups.tcl \
+                flow/lib/corner_spef.tcl $(CONFIGS)
+REPAIR_INPUTS = flow/lib/eco_edit_repair.tcl flow/lib/eco_edit_final.tcl flow/lib/eco_reroute.tcl flow/lib/scan_records.tcl
 
-eco-synth:
-	@digest=$$(cat $(ECO_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(ECO_WORK)/synth.sha256 2> /dev/null)" = "$$digest" ]; then \
-	  echo "eco-synth is up to date"; exit 0; \
+# Synthesis of a change: $(1) its name, $(2) its flow call, $(3) its results,
+# $(4) its work folder, $(5) the inputs of its digest, $(6) its RTL files and
+# $(7) the command that makes them
+define eco_synth
+	@digest=$$(cat $(5) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3)/1_2_yosys.v ] && [ "$$(cat $(4)/synth.sha256 2> /dev/null)" = "$$digest" ]; then \
+	  echo "$(1): synthesis is up to date"; exit 0; \
 	fi; \
-	rm -f $(ECO_WORK)/synth.sha256; \
-	$(MAKE) --no-print-directory eco-rtl || exit 1; \
-	files="$$(ls $(ECO_WORK)/rtl/*.sv | sort | tr '\n' ' ')"; \
-	test -n "$$files" || { echo "eco-synth: no patched RTL in $(ECO_WORK)/rtl"; exit 1; }; \
-	echo "eco-synth: synthesis from $$($(NOW))"; \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) VERILOG_FILES="$$files" do-yosys-canonicalize do-yosys || exit 1; \
-	echo $$digest > $(ECO_WORK)/synth.sha256; \
-	echo "eco-synth: done at $$($(NOW))"
+	rm -f $(4)/synth.sha256; \
+	$(7) \
+	echo "$(1): synthesis from $$($(NOW))"; \
+	MAKEFLAGS= MFLAGS= $(2) VERILOG_FILES="$(6)" do-yosys-canonicalize do-yosys || exit 1; \
+	echo $$digest > $(4)/synth.sha256; \
+	echo "$(1): synthesis done at $$($(NOW))"
+endef
 
-# The ECO starts from a copy of the base's final database. The edit's result
-# is kept as 5_5_edit.odb with its extraction, and a repair with those wires
-# makes 5_route.odb, kept as 5_6_repair.odb; a last sizing step in two
-# passes, each on the extraction of the step before, makes 5_route.odb again,
-# which the flow's finishing
-# steps read. The revision's
-# timing is read one corner a session.
-ECO_EDIT_DIGEST = cat $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/1_2_yosys.v $(ECO_INPUTS) \
-                  | sha256sum | cut -d' ' -f1
-ECO_REPAIR_INPUTS = flow/lib/eco_min_length_repair.tcl flow/lib/eco_min_length_final.tcl flow/lib/eco_reroute.tcl \
-                    flow/lib/scan_records.tcl
-
-eco-revision: finish eco-synth
-	@digest=$$($(ECO_EDIT_DIGEST)); \
-	if [ -f $(ECO_RESULTS)/5_5_edit.odb ] && [ "$$(cat $(ECO_WORK)/edit.sha256 2> /dev/null)" = "$$digest" ]; then \
-	  echo "eco-revision: the edit is up to date"; \
+# The ECO of a change on a final database: $(1) its name, $(2) its flow call,
+# $(3) its results, $(4) its work folder, $(5) the start's results, $(6) the
+# start's synthesized netlist, $(7) the start's extraction, $(8) how new
+# flops find clock leaves (named or copies) and $(9) a last command. The
+# edit's result is kept as 5_5_edit.odb with its extraction, and a repair
+# with those wires makes 5_route.odb, kept as 5_6_repair.odb; a last sizing
+# step in two passes, each on the extraction of the step before, makes
+# 5_route.odb again, which the flow's finishing steps read.
+define eco_build
+	@digest=$$(cat $(5)/6_final.odb $(5)/5_route.sdc $(6) $(foreach corner,slow typ fast,$(basename $(7))_$(corner).spef) \
+	           $(3)/1_2_yosys.v $(EDIT_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3)/5_5_edit.odb ] && [ "$$(cat $(4)/edit.sha256 2> /dev/null)" = "$$digest" ]; then \
+	  echo "$(1): the edit is up to date"; \
 	else \
-	  rm -f $(ECO_WORK)/edit.sha256 $(ECO_RESULTS)/5_5_edit.odb; \
-	  echo "eco-revision: edit from $$($(NOW))"; \
-	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_3_base.odb && \
-	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length.tcl RUN_LOG_NAME_STEM=5_5_min_length \
-	    ECO_BASE_RESULTS=$(abspath $(RESULTS)) || exit 1; \
+	  rm -f $(4)/edit.sha256 $(3)/5_5_edit.odb; \
+	  echo "$(1): edit from $$($(NOW))"; \
+	  cp $(5)/6_final.odb $(3)/5_3_base.odb && \
+	  cp $(5)/5_route.sdc $(3)/5_route.sdc && \
+	  MAKEFLAGS= MFLAGS= $(2) run RUN_SCRIPT=flow/lib/eco_edit.tcl RUN_LOG_NAME_STEM=5_5_$(1) ECO_NAME=$(1) \
+	    ECO_BASE_SYNTH=$(abspath $(6)) ECO_BASE_SPEF=$(abspath $(7)) ECO_CLOCK_LEAVES=$(8) || exit 1; \
 	  for suffix in "" _slow _typ _fast; do \
-	    cp $(ECO_RESULTS)/5_5_min_length$$suffix.spef $(ECO_RESULTS)/5_5_edit$$suffix.spef || exit 1; \
+	    cp $(3)/5_5_$(1)$$suffix.spef $(3)/5_5_edit$$suffix.spef || exit 1; \
 	  done; \
-	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_edit.odb && echo $$digest > $(ECO_WORK)/edit.sha256 || exit 1; \
+	  cp $(3)/5_route.odb $(3)/5_5_edit.odb && echo $$digest > $(4)/edit.sha256 || exit 1; \
 	fi; \
-	digest=$$( (echo $$digest; cat $(ECO_REPAIR_INPUTS)) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_WORK)/revision.sha256 2> /dev/null)" = "$$digest" ]; then \
-	  echo "eco-revision is up to date"; exit 0; \
+	digest=$$( (echo $$digest; cat $(REPAIR_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(4)/build.sha256 2> /dev/null)" = "$$digest" ]; then \
+	  echo "$(1) is up to date"; exit 0; \
 	fi; \
-	rm -f $(ECO_WORK)/revision.sha256 $(ECO_RESULTS)/6_final.gds; \
-	echo "eco-revision: repair from $$($(NOW))"; \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_6_min_length_repair && \
-	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair.odb || exit 1; \
+	rm -f $(4)/build.sha256 $(3)/6_final.gds; \
+	echo "$(1): repair from $$($(NOW))"; \
+	MAKEFLAGS= MFLAGS= $(2) run RUN_SCRIPT=flow/lib/eco_edit_repair.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair ECO_NAME=$(1) && \
+	cp $(3)/5_route.odb $(3)/5_6_repair.odb || exit 1; \
 	for pass in 1 2; do \
-	  echo "eco-revision: last sizing, pass $$pass, from $$($(NOW))" && \
-	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_final.tcl \
-	    RUN_LOG_NAME_STEM=5_7_min_length_final_$$pass ECO_FINAL_PASS=$$pass || exit 1; \
+	  echo "$(1): last sizing, pass $$pass, from $$($(NOW))" && \
+	  MAKEFLAGS= MFLAGS= $(2) run RUN_SCRIPT=flow/lib/eco_edit_final.tcl \
+	    RUN_LOG_NAME_STEM=5_7_$(1)_final_$$pass ECO_NAME=$(1) ECO_FINAL_PASS=$$pass || exit 1; \
 	done; \
-	echo "eco-revision: finishing from $$($(NOW))" && \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-finish && \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/scan_records.tcl RUN_LOG_NAME_STEM=6_scan_records && \
-	MAKEFLAGS= MFLAGS= $(ECO_ORFS) do-gds || exit 1; \
-	echo "eco-revision: timing from $$($(NOW))"; \
+	echo "$(1): finishing from $$($(NOW))" && \
+	MAKEFLAGS= MFLAGS= $(2) do-finish && \
+	MAKEFLAGS= MFLAGS= $(2) run RUN_SCRIPT=flow/lib/scan_records.tcl RUN_LOG_NAME_STEM=6_scan_records && \
+	MAKEFLAGS= MFLAGS= $(2) do-gds || exit 1; \
+	$(9) \
+	echo $$digest > $(4)/build.sha256; \
+	echo "$(1): done at $$($(NOW))"
+endef
+
+# The input stage on the layout. Its new flops take copies of the nearest
+# plain core_clk leaves, since the named leaves belong to the revision.
+.PHONY: mend-synth mend
+mend-synth:
+	$(call eco_synth,input_stage,$(MEND_ORFS),$(MEND_RESULTS),$(MEND_WORK),$(sort $(wildcard rtl/*.sv)) $(CONFIGS),$(sort $(wildcard rtl/*.sv)),)
+
+mend: finish mend-synth
+	$(call eco_build,input_stage,$(MEND_ORFS),$(MEND_RESULTS),$(MEND_WORK),$(RESULTS),$(RESULTS)/1_2_yosys.v,$(RESULTS)/5_4_eco_final.spef,copies,)
+
+# The revision, from the base's RTL with its patch applied, on the base. Its
+# timing is read one corner a session.
+ECO_TIMING = echo "min_length: timing from $$($(NOW))"; \
 	for corner in slow typ fast; do \
 	  MAKEFLAGS= MFLAGS= $(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco_min_length_timing.tcl \
 	    RUN_LOG_NAME_STEM=5_5_min_length_timing_$$corner ECO_TIMING_CORNER=$$corner > /dev/null || exit 1; \
 	  grep '^ECO min length timing' $(ECO_WORK)/logs/ihp-sg13g2/edgel_linker/$(ECO_VARIANT)/5_5_min_length_timing_$$corner.log; \
-	done; \
-	echo $$digest > $(ECO_WORK)/revision.sha256; \
-	echo "eco-revision: done at $$($(NOW))"
+	done;
+
+eco-synth:
+	$(call eco_synth,min_length,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_WORK),$(sort $(wildcard rtl/*.sv)) eco/min_length.patch $(CONFIGS),$(addprefix $(ECO_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv)))),$(MAKE) --no-print-directory eco-rtl || exit 1;)
+
+eco-revision: mend eco-synth
+	$(call eco_build,min_length,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_WORK),$(MEND_RESULTS),$(MEND_RESULTS)/1_2_yosys.v,$(MEND_SPEF),named,$(ECO_TIMING))
 
 # ============================================================================
 # Verification
@@ -324,14 +376,14 @@ signoff:
 
 NOW = date -u '+%F %T UTC'
 
-signoff-base: finish cases
+signoff-base: mend cases
 	status=0; \
 	echo "signoff-base: sign-off from $$($(NOW))"; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	echo "signoff-base: own checks from $$($(NOW))"; \
 	python3 scripts/check_floorplan.py --config $(CONFIG) --results $(RESULTS) || status=1; \
-	python3 scripts/check_clock_tree.py $(RESULTS)/6_final.odb || status=1; \
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \
+	python3 scripts/check_clock_tree.py $(MEND_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/scan_shift.py $(MEND_RESULTS)/6_final.odb --work $(WORK_HOME)/scan-shift || status=1; \
 	python3 scripts/reset_xcheck.py --work $(WORK_HOME)/reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory loop-slack LOOP_THREADS=$(NUM_JOBS) || status=1; \
 	echo "signoff-base: done at $$($(NOW)), status $$status"; \

@@ -9,7 +9,7 @@
    output logic        config_error,
    output logic        frame_error
  );
-@@ -110,7 +110,7 @@
+@@ -136,7 +136,7 @@
    logic [7:0]  staged_high;
    logic [7:0]  staged_split_tol;
    logic [7:0]  staged_merge_tol;
@@ -18,7 +18,7 @@
  
    logic [10:0] column;
    logic [11:0] row;
-@@ -269,21 +269,21 @@
+@@ -295,21 +295,21 @@
  
    always_ff @(posedge staged_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -54,7 +54,7 @@
      end
    end
  
-@@ -293,25 +293,25 @@
+@@ -319,25 +319,25 @@
  
    always_ff @(posedge frame_clk or negedge rst_n) begin
      if (!rst_n) begin

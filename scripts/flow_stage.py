@@ -67,6 +67,7 @@ STAGES = [
 PARTS = {"place_gp": "place", "route_gr": "route"}
 
 CONFIG = "flow/config.mk"
+RTL_PATTERN = "rtl/*.sv"
 
 
 def config_sections(paths):
@@ -100,15 +101,19 @@ def swapped(patterns, swaps):
     return result
 
 
-def stage_digest(previous, patterns, titles, sections, threads):
+def stage_digest(previous, patterns, titles, sections, threads, layout_rtl):
     digest = hashlib.sha256(previous.encode())
     digest.update(f"threads {threads}\n".encode())
     for pattern in patterns:
-        names = sorted(glob.glob(pattern))
+        # Synthesis reads the layout's RTL, which is digested under the
+        # names of the tree's files, so that a layout of the same RTL is
+        # reused however that RTL was made
+        folder = layout_rtl if pattern == RTL_PATTERN and layout_rtl else os.path.dirname(pattern)
+        names = sorted(glob.glob(os.path.join(folder, os.path.basename(pattern))))
         if not names:
-            sys.exit(f"flow_stage: no file matches {pattern}")
+            sys.exit(f"flow_stage: no file matches {pattern} in {folder}")
         for name in names:
-            digest.update(name.encode())
+            digest.update(os.path.join(os.path.dirname(pattern), os.path.basename(name)).encode())
             digest.update(open(name, "rb").read())
     for title in titles:
         if title not in sections:
@@ -133,6 +138,8 @@ def main():
                         help="a grade's file NEW as the stages' input in place of OLD (repeatable)")
     parser.add_argument("--add", action="append", default=[], metavar="STAGE=FILE",
                         help="a grade's own file as one more input of STAGE (repeatable)")
+    parser.add_argument("--layout-rtl", metavar="FOLDER",
+                        help="folder of the RTL that synthesis reads, in place of rtl/")
     parser.add_argument("flow", nargs=argparse.REMAINDER, help="flow make command, after --")
     args = parser.parse_args()
     command = args.flow[1:] if args.flow[:1] == ["--"] else args.flow
@@ -163,7 +170,7 @@ def main():
     for name, targets, result, patterns, titles in STAGES:
         used.update(pattern for pattern in patterns if pattern in swaps)
         inputs = swapped(patterns, swaps) + added.get(PARTS.get(name, name), [])
-        digests[name] = stage_digest(previous, inputs, titles, sections, args.threads)
+        digests[name] = stage_digest(previous, inputs, titles, sections, args.threads, args.layout_rtl)
         if name not in PARTS:
             previous = digests[name]
     unused = sorted(set(swaps) - used)

@@ -11,10 +11,12 @@ patience = 4
 # Built views
 # ============================================================================
 
+# The base is the layout's final database with the input stage added by a
+# functional ECO, and files.synth is the synthesis of the RTL with that stage
 [files]
-synth = "build/results/ihp-sg13g2/edgel_linker/base/1_2_yosys.v"
-odb   = "build/results/ihp-sg13g2/edgel_linker/base/6_final.odb"
-gds   = "build/results/ihp-sg13g2/edgel_linker/base/6_final.gds"
+synth = "build/mend/results/ihp-sg13g2/edgel_linker/input_stage/1_2_yosys.v"
+odb   = "build/mend/results/ihp-sg13g2/edgel_linker/input_stage/6_final.odb"
+gds   = "build/mend/results/ihp-sg13g2/edgel_linker/input_stage/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -54,7 +56,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per beat; synthesis merges t
 scheme = "reset"
 from   = ["rx_rst_n", "core_rst_n"]
 modes  = ["func"]
-reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears; the configuration decoder reads the rx reset as data only after two more core_clk flops, which retime its assertion as well"
+reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears; the configuration decoder reads the rx reset as data only after two more core_clk flops, which retime its assertion as well, and takes the crossing's valid, which the rx reset clears asynchronously, through one input-stage flop, so that its queue and parser see the valid as one value from a core_clk edge"
 
 [[crossing]]
 scheme = "other"

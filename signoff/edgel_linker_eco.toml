@@ -36,7 +36,7 @@ gds   = "$build/eco/results/ihp-sg13g2/edgel_linker/min_length/6_final.gds"
 # named leaf to the kit's fanout limit, which the base's six sinks leave room
 # for (datasheet, section 7.3).
 [frozen]
-start  = "$build/results/ihp-sg13g2/edgel_linker/base/6_final.odb"
+start  = "$build/mend/results/ihp-sg13g2/edgel_linker/input_stage/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["u_config.staged_split_tol_length*", "u_config.frm_split_tol_length*",
@@ -91,7 +91,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per beat; synthesis merges t
 scheme = "reset"
 from   = ["rx_rst_n", "core_rst_n"]
 modes  = ["func"]
-reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears; the configuration decoder reads the rx reset as data only after two more core_clk flops, which retime its assertion as well"
+reason = "each raw reset asserts asynchronously and is released by a two-flop synchronizer in each domain it clears; the configuration decoder reads the rx reset as data only after two more core_clk flops, which retime its assertion as well, and takes the crossing's valid, which the rx reset clears asynchronously, through one input-stage flop, so that its queue and parser see the valid as one value from a core_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_min_length_repair.tcl
-# Repair of the minimum length revision with its extracted wires
+# eco_edit_repair.tcl
+# Repair of a functional ECO with its extracted wires
 # ----------------------------------------------------------------------------
 
 # The edit's own repair times the nets that it changes at their
@@ -15,10 +15,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/corner_spef.tcl
 source flow/lib/eco_reroute.tcl
 
+set eco_name  $::env(ECO_NAME)
+set eco_title "ECO [string map {_ { }} $eco_name]"
+
 set spef $::env(RESULTS_DIR)/5_5_edit.spef
 foreach path [list $::env(RESULTS_DIR)/5_5_edit.odb $spef] {
   if {![file exists $path]} {
-    error "ECO min length repair: missing $path"
+    error "$::eco_title repair: missing $path"
   }
 }
 
@@ -35,7 +38,7 @@ set block [ord::get_db_block]
 
 proc report_corners {title} {
   foreach corner $::env(CORNERS) {
-    puts [format "ECO min length repair %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $title $corner \
+    puts [format "$::eco_title repair %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $title $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
@@ -79,7 +82,7 @@ proc load_new_nets {block net_state} {
     set_load [expr {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] * $::wire_cap_per_um}] [get_nets $name]
     incr loaded
   }
-  puts "ECO min length repair: $loaded new or changed nets carry their half-perimeter wire load"
+  puts "$::eco_title repair: $loaded new or changed nets carry their half-perimeter wire load"
 }
 
 # Clock leaves with a slow edge
@@ -123,11 +126,11 @@ foreach inst [$block getInsts] {
     set scale [expr {double($leaf_reach) / $gap}]
     $sink setLocation [expr {round($leaf_x + ($x - $leaf_x) * $scale)}] [expr {round($leaf_y + ($y - $leaf_y) * $scale)}]
     dict set moved_cells [$sink getName] 1
-    puts [format "ECO min length repair leaf: %s (%.3f ns) draws %s from %.0f to 100 um" [$inst getName] $worst \
+    puts [format "$::eco_title repair leaf: %s (%.3f ns) draws %s from %.0f to 100 um" [$inst getName] $worst \
             [$sink getName] [ord::dbu_to_microns $gap]]
   }
 }
-puts "ECO min length repair: [dict size $moved_cells] sinks drawn toward slow leaves"
+puts "$::eco_title repair: [dict size $moved_cells] sinks drawn toward slow leaves"
 load_new_nets $block $net_state
 
 # Load first: the edit's diodes count as capacitance, and sign-off of r16's
@@ -168,7 +171,7 @@ proc liberty_load_limits {paths} {
 proc size_up_loaded {block share} {
   set limits [liberty_load_limits $::env(LIB_FILES)]
   if {[dict size $limits] == 0} {
-    error "ECO min length repair: no max_capacitance in $::env(LIB_FILES)"
+    error "$::eco_title repair: no max_capacitance in $::env(LIB_FILES)"
   }
   set sized 0
   foreach net [$block getNets] {
@@ -198,7 +201,7 @@ proc size_up_loaded {block share} {
       continue
     }
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
-      error "ECO min length repair: no stronger drive of $master for [$inst getName]"
+      error "$::eco_title repair: no stronger drive of $master for [$inst getName]"
     }
     set stronger ""
     foreach next {2 4 8 16} {
@@ -208,16 +211,16 @@ proc size_up_loaded {block share} {
       }
     }
     if {$stronger eq ""} {
-      error "ECO min length repair: no stronger drive of $master for [$inst getName]"
+      error "$::eco_title repair: no stronger drive of $master for [$inst getName]"
     }
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
     incr sized
-    puts [format "ECO min length repair load: %s (%s, %.1f fF of %.0f) becomes %s" [$driver getName /] $master \
+    puts [format "$::eco_title repair load: %s (%s, %.1f fF of %.0f) becomes %s" [$driver getName /] $master \
             [expr {$load * 1e15}] [expr {[dict get $limits $key] * 1e3}] $stronger]
   }
   return $sized
 }
-puts "ECO min length repair: [size_up_loaded $block $load_limit_share] drivers near their load limit sized up"
+puts "$::eco_title repair: [size_up_loaded $block $load_limit_share] drivers near their load limit sized up"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners sized
@@ -278,7 +281,7 @@ proc clone_heavy_drivers {block margin min_fanout} {
       }
       dict set done [$inst getName] 1
       incr cloned
-      set name "eco_min_length_clone_$cloned"
+      set name "eco_${::eco_name}_clone_$cloned"
       set copy [odb::dbInst_create $block $master $name]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -293,27 +296,27 @@ proc clone_heavy_drivers {block margin min_fanout} {
       }
       $copy setLocation {*}[$inst getLocation]
       $copy setPlacementStatus PLACED
-      puts [format "ECO min length repair clone: %s (%s) gives %d of %d loads to %s" [$inst getName] \
+      puts [format "$::eco_title repair clone: %s (%s) gives %d of %d loads to %s" [$inst getName] \
               [$master getName] [llength $moved] [expr {[llength $moved] + 1}] $name]
     }
   }
   global_connect
   return $cloned
 }
-puts "ECO min length repair: [clone_heavy_drivers $block 0.05 5] drivers cloned"
+puts "$::eco_title repair: [clone_heavy_drivers $block 0.05 5] drivers cloned"
 load_new_nets $block $net_state
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 report_corners cloned
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_corners repaired
-puts "ECO min length repair: [expr {[llength [$block getInsts]] - $before}] cells added"
+puts "$::eco_title repair: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 eco_legalize $block $state
 lassign [eco_release_wires $block $state] changed dirty
-puts "ECO min length repair: $changed cells added, resized or moved, $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_repair.rpt
-eco_route 5_6_min_length_repair
+puts "$::eco_title repair: $changed cells added, resized or moved, $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_name}_repair.rpt
+eco_route 5_6_${eco_name}_repair
 
 # Antenna misses that the rounds left
 # In r22 the rounds of eco_route put a diode on net26156 each time and left
@@ -334,7 +337,7 @@ proc antenna_miss_pins {report} {
       set pin $name
     } elseif {[string match *VIOLATED* $line]} {
       if {$pin eq ""} {
-        error "ECO min length repair: $report has a miss before any pin"
+        error "$::eco_title repair: $report has a miss before any pin"
       }
       dict set pins $pin 1
     }
@@ -343,11 +346,11 @@ proc antenna_miss_pins {report} {
   return [dict keys $pins]
 }
 if {[check_antennas]} {
-  set report $::env(REPORTS_DIR)/5_6_min_length_repair_antenna_pins.log
+  set report $::env(REPORTS_DIR)/5_6_${eco_name}_repair_antenna_pins.log
   check_antennas -report_file $report
   set pins [antenna_miss_pins $report]
   if {[llength $pins] == 0} {
-    error "ECO min length repair: check_antennas found misses, but $report names no pin in miss"
+    error "$::eco_title repair: check_antennas found misses, but $report names no pin in miss"
   }
   remove_fillers
   global_route -start_incremental
@@ -357,21 +360,21 @@ if {[check_antennas]} {
     set pin [get_pins $name]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {!$found} {
-      error "ECO min length repair: no location for $name"
+      error "$::eco_title repair: no location for $name"
     }
     incr antenna_buffers
-    set buffer "eco_min_length_antenna_$antenna_buffers"
+    set buffer "eco_${eco_name}_antenna_$antenna_buffers"
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "ECO min length repair antenna: $name gets $buffer"
+    puts "$::eco_title repair antenna: $name gets $buffer"
   }
   load_new_nets $block $net_state
   report_corners antenna
   eco_legalize $block $antenna_state
   lassign [eco_release_wires $block $antenna_state] changed dirty
-  puts "ECO min length repair antenna: $changed cells added or moved, $dirty nets to route again"
+  puts "$::eco_title repair antenna: $changed cells added or moved, $dirty nets to route again"
   global_route -end_incremental
-  eco_route 5_6_min_length_repair_antenna
+  eco_route 5_6_${eco_name}_repair_antenna
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb
@@ -380,8 +383,8 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # views read
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_5_min_length.spef
+write_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef
 foreach corner $::env(CORNERS) {
-  write_corner_spef $::env(RESULTS_DIR)/5_5_min_length.spef \
-    [corner_spef_name $::env(RESULTS_DIR)/5_5_min_length.spef $corner] [dict get $corner_cap_scale $corner]
+  write_corner_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef \
+    [corner_spef_name $::env(RESULTS_DIR)/5_5_${eco_name}.spef $corner] [dict get $corner_cap_scale $corner]
 }

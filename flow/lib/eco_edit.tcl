@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_min_length.tcl
-# Minimum length revision on the base's routed database
+# eco_edit.tcl
+# Functional ECO on a routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,10 +8,19 @@ source flow/lib/leaf_groups.tcl
 source flow/lib/corner_spef.tcl
 source flow/lib/eco_reroute.tcl
 
-set base_results $::env(ECO_BASE_RESULTS)
-foreach path [list $base_results/1_2_yosys.v $::env(RESULTS_DIR)/1_2_yosys.v $::env(RESULTS_DIR)/5_3_base.odb] {
+# The change's name, the synthesized netlist of the start's RTL and the
+# extraction of the start's final database
+set eco_name   $::env(ECO_NAME)
+set eco_title  "ECO [string map {_ { }} $eco_name]"
+set base_synth $::env(ECO_BASE_SYNTH)
+set base_spef  $::env(ECO_BASE_SPEF)
+set clock_plan $::env(ECO_CLOCK_LEAVES)
+if {$clock_plan ni {named copies}} {
+  error "$eco_title: ECO_CLOCK_LEAVES is named or copies, not '$clock_plan'"
+}
+foreach path [list $base_synth $::env(RESULTS_DIR)/1_2_yosys.v $::env(RESULTS_DIR)/5_3_base.odb] {
   if {![file exists $path]} {
-    error "ECO min length: missing $path"
+    error "$eco_title: missing $path"
   }
 }
 
@@ -27,12 +36,12 @@ set block [ord::get_db_block]
 # Logic difference
 # ============================================================================
 
-set layout_netlist $::env(RESULTS_DIR)/5_5_min_length_base.v
-set edit           $::env(RESULTS_DIR)/5_5_min_length_edit.tcl
+set layout_netlist $::env(RESULTS_DIR)/5_5_${eco_name}_base.v
+set edit           $::env(RESULTS_DIR)/5_5_${eco_name}_edit.tcl
 write_verilog -remove_cells [find_physical_only_masters] $layout_netlist
-exec python3 scripts/eco_min_length.py --base $base_results/1_2_yosys.v \
+exec python3 scripts/eco_difference.py --base $base_synth \
   --revision $::env(RESULTS_DIR)/1_2_yosys.v --layout $layout_netlist \
-  --liberty {*}$::env(LIB_FILES) --out $edit >@ stdout 2>@ stderr
+  --liberty {*}$::env(LIB_FILES) --prefix eco_${eco_name}_ --out $edit >@ stdout 2>@ stderr
 source $edit
 
 # ============================================================================
@@ -75,11 +84,11 @@ foreach cell $eco_cells {
   lassign $cell name master_name clock pins
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
-    error "ECO min length: no master $master_name"
+    error "$::eco_title: no master $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} {
-    error "ECO min length: cannot create $name"
+    error "$::eco_title: cannot create $name"
   }
   foreach pin $pins {
     lassign $pin pin_name net_name
@@ -94,13 +103,13 @@ foreach move $eco_moves {
   lassign $move inst_name pin_name old_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   if {[[$iterm getNet] getName] ne $old_name} {
-    error "ECO min length: $inst_name/$pin_name is on [[$iterm getNet] getName], not $old_name"
+    error "$::eco_title: $inst_name/$pin_name is on [[$iterm getNet] getName], not $old_name"
   }
   $iterm disconnect
   $iterm connect [$block findNet $net_name]
 }
 global_connect
-puts "ECO min length: [llength $new_insts] cells added, [llength $eco_moves] pins moved"
+puts "$::eco_title: [llength $new_insts] cells added, [llength $eco_moves] pins moved"
 
 # ============================================================================
 # First places
@@ -290,6 +299,81 @@ foreach inst $new_insts {
   }
 }
 set pinned [dict create]
+
+# With leaf copies, the flops of each clock source take copies of the tree's
+# plain leaf buffer nearest to them, beside it on the same input net, six
+# sinks a copy. The base's leaves keep their sinks and the new sinks sit as
+# deep in the tree as their neighbours.
+proc by_place {places first second} {
+  lassign [dict get $places [$first getName]] first_x first_y
+  lassign [dict get $places [$second getName]] second_x second_y
+  if {$first_x != $second_x} {
+    return [expr {$first_x < $second_x ? -1 : 1}]
+  }
+  return [expr {$first_y < $second_y ? -1 : ($first_y > $second_y ? 1 : 0)}]
+}
+
+if {$clock_plan eq "copies"} {
+  set plain_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend plain_leaves [list $inst [clock_root [[$inst findITerm A] getNet]]]
+    }
+  }
+  set by_source [dict create]
+  foreach entry $clock_order {
+    set inst [lindex $entry 1]
+    dict lappend by_source [dict get $clock_sources [$inst getName]] $inst
+  }
+  set copies 0
+  dict for {source flops} $by_source {
+    set flops [lsort -command [list by_place $places] $flops]
+    for {set first 0} {$first < [llength $flops]} {incr first $leaf_limit} {
+      set chunk [lrange $flops $first [expr {$first + $leaf_limit - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $chunk {
+        lassign [dict get $places [$inst getName]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre [list [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
+      set best ""
+      foreach leaf $plain_leaves {
+        lassign $leaf leaf_inst root
+        set input [[$leaf_inst findITerm A] getNet]
+        if {$root ne $source || [input_count $input] >= $kit_fanout} {
+          continue
+        }
+        set gap [distance $centre $leaf_inst]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $leaf_inst $input]
+        }
+      }
+      if {$best eq ""} {
+        error "$::eco_title: no plain leaf under $source has room on its input net"
+      }
+      lassign $best gap leaf_inst input
+      set copy [odb::dbInst_create $block [$leaf_inst getMaster] "eco_${eco_name}_clock_leaf_$copies"]
+      set net [odb::dbNet_create $block "eco_${eco_name}_clock_$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $net
+      foreach inst $chunk {
+        [$inst findITerm CLK] connect $net
+        dict set pinned [$inst getName] 1
+      }
+      dict set places [$copy getName] [$leaf_inst getLocation]
+      dict set pinned [$copy getName] 1
+      lappend new_insts $copy
+      puts [format "$::eco_title clock: %d flops on %s, a copy of %s on %s, %4.0f um from their centre" \
+              [llength $chunk] [$copy getName] [$leaf_inst getName] [$input getName] [ord::dbu_to_microns $gap]]
+      incr copies
+    }
+  }
+  set clock_order {}
+}
+
 foreach entry [lsort -integer -index 0 $clock_order] {
   set inst  [lindex $entry 1]
   set name  [$inst getName]
@@ -312,12 +396,12 @@ foreach entry [lsort -integer -index 0 $clock_order] {
     }
   }
   if {$best eq ""} {
-    error "ECO min length: no leaf under $source has a free slot for $name"
+    error "$::eco_title: no leaf under $source has a free slot for $name"
   }
   lassign $best gap leaf_inst net
   [$inst findITerm CLK] connect $net
   dict set pinned $name 1
-  puts [format "ECO min length clock: %-52s %-8s %-26s %4.0f um from its first place" [plain $name] $group \
+  puts [format "$::eco_title clock: %-52s %-8s %-26s %4.0f um from its first place" [plain $name] $group \
           [$leaf_inst getName] [ord::dbu_to_microns [distance $place $leaf_inst]]]
 }
 set places [spread $new_insts $places $pinned]
@@ -352,7 +436,7 @@ foreach inst $new_insts {
     }
   }
 }
-puts "ECO min length: $retaken inputs taken from a nearer branch of the same function"
+puts "$::eco_title: $retaken inputs taken from a nearer branch of the same function"
 
 # ============================================================================
 # Scan
@@ -386,7 +470,7 @@ foreach inst $scan_flops {
     }
   }
   if {$best eq ""} {
-    error "ECO min length: no scan enable branch with room for [$inst getName]"
+    error "$::eco_title: no scan enable branch with room for [$inst getName]"
   }
   [$inst findITerm SCE] connect [lindex $best 1]
 }
@@ -453,7 +537,7 @@ dict for {module flops} $groups {
     }
   }
   if {$best eq ""} {
-    error "ECO min length: no core_clk chain link for the $module flops"
+    error "$::eco_title: no core_clk chain link for the $module flops"
   }
   lassign $best gap previous successor
   dict set used_links [$previous getName] 1
@@ -490,7 +574,7 @@ dict for {module flops} $groups {
   }
   $successor disconnect
   $successor connect $previous_net
-  puts [format "ECO min length scan: %d %s flops join a chain between %s and %s, %.0f um from their centre" \
+  puts [format "$::eco_title scan: %d %s flops join a chain between %s and %s, %.0f um from their centre" \
           [llength $order] $module [plain [$previous getName]] [plain [[$successor getInst] getName]] \
           [ord::dbu_to_microns [distance $centre $previous]]]
 }
@@ -519,7 +603,7 @@ foreach inst $new_insts {
 # over its stale extracted wires in the timer. r15 repaired nothing and read
 # -4.069 ns into stack_full_or_short.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [corner_spef_name $base_results/5_4_eco_final.spef $corner]
+  read_spef -corner $corner [corner_spef_name $base_spef $corner]
 }
 set_false_path -setup -from [get_ports scan_en]
 set wire_cap_per_um [expr {1.73072e-4 * 1.12}]
@@ -540,9 +624,9 @@ proc load_changed_nets {} {
   }
   return $count
 }
-puts "ECO min length: [load_changed_nets] changed nets carry their half-perimeter wire load"
+puts "$::eco_title: [load_changed_nets] changed nets carry their half-perimeter wire load"
 foreach corner $::env(CORNERS) {
-  puts [format "ECO min length before repair %-5s setup WNS %8.3f ns  hold WNS %8.3f ns" $corner \
+  puts [format "$::eco_title before repair %-5s setup WNS %8.3f ns  hold WNS %8.3f ns" $corner \
           [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
@@ -550,12 +634,12 @@ foreach corner $::env(CORNERS) {
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-puts "ECO min length: [load_changed_nets] changed nets carry their half-perimeter wire load after the first repair"
+puts "$::eco_title: [load_changed_nets] changed nets carry their half-perimeter wire load after the first repair"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach corner $::env(CORNERS) {
-  puts [format "ECO min length after repair  %-5s setup WNS %8.3f ns  hold WNS %8.3f ns (estimate)" $corner \
+  puts [format "$::eco_title after repair  %-5s setup WNS %8.3f ns  hold WNS %8.3f ns (estimate)" $corner \
           [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
@@ -571,7 +655,7 @@ foreach inst $new_insts {
   lassign [$inst getLocation] final_x final_y
   set moved [expr {max($moved, abs($x - $final_x) + abs($y - $final_y))}]
 }
-puts [format "ECO min length: new cells legalized at most %.1f um from their first places" [ord::dbu_to_microns $moved]]
+puts [format "$::eco_title: new cells legalized at most %.1f um from their first places" [ord::dbu_to_microns $moved]]
 
 # ============================================================================
 # Routing
@@ -581,9 +665,9 @@ puts [format "ECO min length: new cells legalized at most %.1f um from their fir
 # that a pin was moved from
 set old_nets [lmap move $eco_moves {lindex $move 2}]
 lassign [eco_release_wires $block $inst_state $net_state $old_nets] changed dirty
-puts "ECO min length: $changed cells added or moved, $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length.rpt
-eco_route 5_5_min_length
+puts "$::eco_title: $changed cells added or moved, $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_name}.rpt
+eco_route 5_5_$eco_name
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 
@@ -594,12 +678,12 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # Extraction changes the database in memory, so it comes after the write
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_5_min_length.spef
+write_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef
 foreach corner $::env(CORNERS) {
-  set corner_spef [corner_spef_name $::env(RESULTS_DIR)/5_5_min_length.spef $corner]
-  write_corner_spef $::env(RESULTS_DIR)/5_5_min_length.spef $corner_spef [dict get $corner_cap_scale $corner]
+  set corner_spef [corner_spef_name $::env(RESULTS_DIR)/5_5_${eco_name}.spef $corner]
+  write_corner_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef $corner_spef [dict get $corner_cap_scale $corner]
 }
 # The timing of the result is read in sessions of their own
-# (flow/lib/eco_min_length_timing.tcl), because in this one the changed nets'
+# (flow/lib/eco_min_length_timing.tcl for the revision), because in this one the changed nets'
 # set_load would take precedence over their extracted wires.
 

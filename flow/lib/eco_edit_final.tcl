@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# eco_min_length_final.tcl
-# Last repair of the minimum length revision, by cell sizing on the final
+# eco_edit_final.tcl
+# Last repair of a functional ECO, by cell sizing on the final
 # extraction in a session of its own
 # ----------------------------------------------------------------------------
 
-# The repair (eco_min_length_repair.tcl) times the nets it changes at their
+# The repair (eco_edit_repair.tcl) times the nets it changes at their
 # half-perimeter load, and the router then reroutes neighbours of the cells it
 # places. In r24 the base net of place27312, a buf_1 on the path from
 # u_splitter.buffer to g_bank[2]'s A_MEN, went from 95 fF (r22) to 124 fF that
@@ -19,7 +19,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/corner_spef.tcl
 source flow/lib/eco_reroute.tcl
 
-set spef $::env(RESULTS_DIR)/5_5_min_length.spef
+set eco_name  $::env(ECO_NAME)
+set eco_title "ECO [string map {_ { }} $eco_name]"
+
+set spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef
 # The step runs twice. The second pass loads the first's routed result with
 # its extraction, since a net whose pins change loses its extracted wires in
 # the timer and the router redraws neighbours of the nets it routes again: in
@@ -27,12 +30,12 @@ set spef $::env(RESULTS_DIR)/5_5_min_length.spef
 # estimate and -0.290 ns once routed, at g_bank[2]'s A_ADDR[5].
 set pass $::env(ECO_FINAL_PASS)
 if {$pass ni {1 2}} {
-  error "ECO min length final: unknown pass '$pass'"
+  error "$::eco_title final: unknown pass '$pass'"
 }
 set input [expr {$pass == 1 ? "5_6_repair.odb" : "5_7_final_1.odb"}]
 foreach path [list $::env(RESULTS_DIR)/$input $spef] {
   if {![file exists $path]} {
-    error "ECO min length final: missing $path"
+    error "$::eco_title final: missing $path"
   }
 }
 
@@ -52,7 +55,7 @@ set block [ord::get_db_block]
 
 proc report_corners {title} {
   foreach corner $::env(CORNERS) {
-    puts [format "ECO min length final %s %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $::env(ECO_FINAL_PASS) \
+    puts [format "$::eco_title final %s %-6s %-5s setup WNS %8.4f ns  hold WNS %8.4f ns" $::env(ECO_FINAL_PASS) \
             $title $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
@@ -107,9 +110,9 @@ proc size_up_driver {pin reason} {
     }
     set stronger [stronger_master $inst]
     if {$stronger eq ""} {
-      error "ECO min length final: no stronger drive of [[$inst getMaster] getName] for [$inst getName] ($reason)"
+      error "$::eco_title final: no stronger drive of [[$inst getMaster] getName] for [$inst getName] ($reason)"
     }
-    puts [format "ECO min length final slew: %s (%s, %.3f ns) becomes %s for %s" [get_full_name $driver] \
+    puts [format "$::eco_title final slew: %s (%s, %.3f ns) becomes %s for %s" [get_full_name $driver] \
             [[$inst getMaster] getName] [get_property $driver slew_max] $stronger $reason]
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
     return 1
@@ -138,7 +141,7 @@ for {set slew_pass 1} {$slew_pass <= 3} {incr slew_pass} {
   }
   foreach pin $slow_pins {
     set name [get_full_name $pin]
-    puts [format "ECO min length final slew: %s at %.3f ns, pass %d" $name [get_property $pin slew_max] $slew_pass]
+    puts [format "$::eco_title final slew: %s at %.3f ns, pass %d" $name [get_property $pin slew_max] $slew_pass]
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
@@ -150,14 +153,14 @@ for {set slew_pass 1} {$slew_pass <= 3} {incr slew_pass} {
     incr slew_sized [size_up_driver $pin $name]
   }
 }
-puts "ECO min length final: $slew_sized drivers sized up for SRAM pin slew"
+puts "$::eco_title final: $slew_sized drivers sized up for SRAM pin slew"
 report_corners "slew"
 
 eco_legalize $block $state
 lassign [eco_release_wires $block $state] changed dirty
-puts "ECO min length final: $changed cells resized or moved, $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_min_length_final_$pass.rpt
-eco_route 5_7_min_length_final_$pass
+puts "$::eco_title final: $changed cells resized or moved, $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_name}_final_$pass.rpt
+eco_route 5_7_${eco_name}_final_$pass
 
 write_db $::env(RESULTS_DIR)/5_7_final_$pass.odb
 file copy -force $::env(RESULTS_DIR)/5_7_final_$pass.odb $::env(RESULTS_DIR)/5_route.odb
@@ -166,8 +169,8 @@ file copy -force $::env(RESULTS_DIR)/5_7_final_$pass.odb $::env(RESULTS_DIR)/5_r
 # views read
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_5_min_length.spef
+write_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef
 foreach corner $::env(CORNERS) {
-  write_corner_spef $::env(RESULTS_DIR)/5_5_min_length.spef \
-    [corner_spef_name $::env(RESULTS_DIR)/5_5_min_length.spef $corner] [dict get $corner_cap_scale $corner]
+  write_corner_spef $::env(RESULTS_DIR)/5_5_${eco_name}.spef \
+    [corner_spef_name $::env(RESULTS_DIR)/5_5_${eco_name}.spef $corner] [dict get $corner_cap_scale $corner]
 }
