@@ -70,8 +70,8 @@ LAYOUT_RTL_FILES = $(addprefix $(LAYOUT_RTL)/,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: layout-rtl
 layout-rtl:
-	@fresh=$$(mktemp -d $(abspath $(WORK_HOME))/layout-rtl.XXXXXX) && mkdir -p $$fresh/rtl $(LAYOUT_RTL)/rtl && \
-	cp rtl/*.sv $$fresh/rtl/ && \
+	@mkdir -p $(LAYOUT_RTL)/rtl && fresh=$$(mktemp -d $(abspath $(WORK_HOME))/layout-rtl.XXXXXX) || exit 1; \
+	mkdir -p $$fresh/rtl && cp rtl/*.sv $$fresh/rtl/ || { rm -rf $$fresh; exit 1; }; \
 	if ! patch -d $$fresh -p1 --reverse --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/input_stage.patch \
 	       > $$fresh/patch.log 2>&1 || grep -Eiq 'offset|fuzz|reject|fail' $$fresh/patch.log \
 	       || ls $$fresh/rtl/*.rej $$fresh/rtl/*.orig > /dev/null 2>&1; then \
