@@ -43,33 +43,36 @@ Strip    Edgels  Vertices  Model split   Bench close   Difference  Margin
                                          vertex
 =======  ======  ========  ============  ============  ==========  ======
 1.0           0         0             0             -           -       -
-1.1         131        37           725         765.2        40.2   11318
-1.2         463        90          2125        2165.8        40.8    9918
-1.3         508        90          2016        2056.3        40.3   10027
-1.4         269        86      1237 (d)        1277.3        40.3   18057
-2.0         829       256          5059        5099.4        40.4    6984
-2.1        1024       256          3841        3881.0        40.0    8203
-2.2        1004       266          4416        4456.6        40.6    7627
-2.3         794       186          3632        3672.1        40.1    8411
-2.4         306        96      1273 (d)        1313.1        40.1   18021
+1.1         131        37           725         766.2        41.2   11317
+1.2         463        90          2125        2166.8        41.8    9917
+1.3         508        90          2016        2057.3        41.3   10026
+1.4         269        86      1237 (d)        1278.3        41.3   18056
+2.0         829       256          5059        5100.4        41.4    6983
+2.1        1024       256          3841        3882.0        41.0    8202
+2.2        1004       266          4416        4457.6        41.6    7626
+2.3         794       186          3632        3673.1        41.1    8410
+2.4         306        96      1273 (d)        1314.1        41.1   18020
 3.0           0         0             0             -           -       -
-3.1        1024       301          5656        5696.8        40.8    6387
-3.2        1024       280          4125        4165.4        40.4    7918
-3.3         956       290          5617        5658.0        41.0    6426
+3.1        1024       301          5656        5697.8        41.8    6386
+3.2        1024       280          4125        4166.4        41.4    7917
+3.3         956       290          5617        5659.0        42.0    6425
 3.4           0         0             0             -           -       -
-4.0          15         4            49          87.1        38.1   11996
-4.1        1005       273          5690        5730.7        40.7    6353
-4.2        1024       256          3841        3881.2        40.2    8202
-4.3         989       263          5207        5247.8        40.8    6836
+4.0          15         4            49          88.1        39.1   11995
+4.1        1005       273          5690        5731.7        41.7    6352
+4.2        1024       256          3841        3882.2        41.2    8201
+4.3         989       263          5207        5248.8        41.8    6835
 4.4         118        36           712             -           -       -
 =======  ======  ========  ============  ============  ==========  ======
 
-Over the 16 measured strips the difference lies between 38.1 and 41.0 cycles,
-so the largest difference is 41.0 cycles and the spread is 2.9 cycles. Fifteen
-strips, from 131 to 1,024 edgels, lie within 40.0 to 41.0, which is the phase
+Over the 16 measured strips the difference lies between 39.1 and 42.0 cycles,
+so the largest difference is 42.0 cycles and the spread is 2.9 cycles. Fifteen
+strips, from 131 to 1,024 edgels, lie within 41.0 to 42.0, which is the phase
 band. Strip 4.0, with 15 edgels and 4 vertices, comes 2 cycles earlier than
-the others. Its cause was not investigated. The smallest margin is 6,353
-cycles on strip 4.1, which is the workload's strip margin figure.
+the others. Its cause was not investigated. The smallest margin is 6,352
+cycles on strip 4.1, which is the workload's strip margin figure. The
+decoder's input stage (datasheet, section 7.2) adds one core cycle to every
+row against commit c7718b4, whose differences lay between 38.1 and 41.0
+cycles with a smallest margin of 6,353.
 
 The minimum-length revision gives the same rows, with every strip's last
 vertex at the same picosecond, because the workload sends B9 = 0.
@@ -78,7 +81,10 @@ vertex at the same picosecond, because the workload sends B9 = 0.
 =========================
 
 Short accepts change the splitter's cycles, so the joined min_length case was
-measured on the revision in the same way. Its 17 measured strips hold 10 to 132
+measured on the revision in the same way, at commit c7718b4. On the current
+cases tests/strip_cycles.py stops on that case (17 strips measured in the
+bench, 24 in the model), which was not investigated, so this section was not
+repeated with the input stage. Its 17 measured strips hold 10 to 132
 edgels, and several of them are shortened by short accepts (for example 146
 cycles against 168 for the same strip under a minimum of 0). The difference
 lies between 40.0 and 41.0 cycles on every one of them, so the model keeps the
@@ -121,12 +127,12 @@ come from that run's loop report, which equals r25's own sessions.
 5 Runs
 ======
 
-The strip tables were generated by tests/strip_cycles.py from bench logs of a
-checkout of commit c7718b4, whose RTL, bench, model and cases are those of
-this document's commit. The bench was built as the assert-bench target builds
-it (Verilator 5.046, with assertions), once with the files of rtl/ and once
-with the revision's RTL that ``make eco-rtl`` writes to build/eco/rtl, and
-each case was run as shown below. The assert-bench target keeps only the last
+The workload table was generated by tests/strip_cycles.py from bench logs of
+commit 3932d03 (run r60, with the input stage), and the revision's figures of
+section 3 from bench logs of commit c7718b4. The bench was built as the
+assert-bench target builds it (Verilator 5.046, with assertions), once with
+the files of rtl/ and once with the revision's RTL that ``make eco-rtl``
+writes to build/eco/rtl, and each case was run as shown below. The assert-bench target keeps only the last
 line of a run, so its own logs cannot be used.
 
 .. code-block:: sh
@@ -151,7 +157,8 @@ The grade runs the same RTL with core_clk at 8.000 ns. Its cases come from
 ``tests/gen_cases.py --core-period 8.0``, and its strips are compared with
 the model by ``tests/strip_cycles.py --core-period 8.0``. On the base's
 sustained workload the bench lags the model by 38.9 to 40.9 cycles over the
-16 measured strips (run r35), against 38.1 to 41.0 cycles at 8.474 ns, so
+16 measured strips (run r35), against 38.1 to 41.0 cycles at 8.474 ns on
+the same RTL (commit c7718b4), so
 the lag in core cycles is nearly the same at both periods. The
 revision's cases at 8.000 ns have not been simulated.
 

@@ -497,8 +497,8 @@ Strips waiting  Closing strip
 ==============  =============================================================
 
 The first forced cycle of the splitter (cycle k of section 4.5) begins at the
-25th core_clk rising edge after the rx_clk edge that transferred the beat
-ending the frame, or at the 26th when the crossing's synchronizer takes that
+26th core_clk rising edge after the rx_clk edge that transferred the beat
+ending the frame, or at the 27th when the crossing's synchronizer takes that
 beat one edge late. After an assertion of rx_rst_n it begins at the 23rd
 core_clk rising edge, or at the 24th when the decoder's reset flops take the
 assertion one edge late (section 7.2).
@@ -540,7 +540,12 @@ clears the other side of the pixel FIFO through a synchronizer in that domain,
 so the FIFO is always emptied as a whole. The configuration decoder reads the
 rx reset as data. It takes it through two more core_clk flops, which only the
 core reset clears, so that every decoder flop sees the assertion on the same
-core_clk edge. Outside ``shift`` both reset ports are asynchronous inputs with
+core_clk edge. The rx reset also clears the crossing's valid at once, between
+core_clk edges. The decoder therefore takes every beat through an input stage,
+in which one flop samples that valid and ten more take the beat at every
+edge, and its queue and parser see each beat as one value from a core_clk
+edge. A beat is parsed whole or lost, and no beat that left the crossing
+before the assertion is lost. Outside ``shift`` both reset ports are asynchronous inputs with
 no port budget, and their paths to the reset synchronizers are bounded by 8.0
 ns. In ``shift`` test_mode passes them to every register, and they are timed
 as clocked ports with budgets of 0 to half the period. The effect of each
@@ -924,10 +929,12 @@ skew, is given here once the grade's run of record has been made.
 13 Design status
 ================
 
-The RTL is that of commit 6448a78. It mends three defects of release 1.1's
+The RTL is that of commit 52ac580. It mends four defects of release 1.1's
 RTL, which was frozen at commit 707c6d7: the decoder now parses every beat in
 one core cycle, an early end of frame forces every closed strip that is not
-yet finished, and the decoder takes the rx reset through two core_clk flops
-(sections 3.3, 6.5 and 7.2). A change to the RTL must name in its commit the
+yet finished, the decoder takes the rx reset through two core_clk flops, and
+it takes the crossing's valid through one input-stage flop (sections 3.3, 6.5
+and 7.2). The first three are in the layout's RTL and the input stage is
+added to the layout by a functional ECO. A change to the RTL must name in its commit the
 report, review finding or failing test that calls for it. Constraints, flow
 and documents are not frozen.
