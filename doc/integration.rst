@@ -17,21 +17,22 @@ and the test pins are on the south edge. The block is signed off in two modes,
 ``func`` and ``shift``. Its ports and packet are given in the Edgel linker
 interface, and its function and budgets in the Edgel linker datasheet.
 
-This document describes the layout of the RTL of commit 6448a78, which
-mends three defects of release 1.1's RTL (frozen at commit 707c6d7) at the
+This document describes the layout of the RTL of commit 52ac580, which
+mends four defects of release 1.1's RTL (frozen at commit 707c6d7) at the
 input and the strip hand-over. Its outline, SRAM places, supply pins and
 signal pin positions are those of release 1.1, so the block takes release
 1.1's place on the chip unchanged.
 
-Every figure in this document is of run r51 unless a row or sentence names
-another run. Run r51 is the final database of the base design, built by
-``make finish`` with the flow of commit 7ece472: three ECO rounds on the
-routed database and two last rounds (``flow/lib/eco_final.tcl``), each in a
-timing session of its own on the extraction of the round before. ``make
-views`` writes the hand-off views of whatever final database the build
-folder holds, and ``make check-views`` reads them back as chip integration
-reads them. Both ran at commit 7ece472 on the database of r51, beside its
-sign-off (run r53).
+Every figure in this document is of run r59 unless a row or sentence names
+another run. Run r51 built the layout from the RTL of commit 6448a78, which
+holds three of the mends: three ECO rounds on the routed database and two
+last rounds (``flow/lib/eco_final.tcl``), each in a timing session of its
+own on the extraction of the round before. Run r59 (``make mend`` of commit
+3bfe690) added the fourth, the decoder's input stage, by a functional ECO on
+r51's final database, and its result is the base design. ``make views``
+writes the hand-off views of the base's final database, and ``make
+check-views`` reads them back as chip integration reads them. Both ran on
+the database of r59 (run r62), beside its sign-off (run r61).
 
 2 Views
 =======
@@ -58,7 +59,7 @@ VIEWS                             list of the views with the digest of the datab
 
 The netlist reads with the cell Liberty of the kit and the SRAM Liberty, since
 every master in it has a Liberty cell. Fill and decap cells have no signal
-pin and are left out. The 233 antenna diodes stay in, because they load their
+pin and are left out. The 246 antenna diodes stay in, because they load their
 nets and the SPEF names them. A netlist for LVS must be taken from the GDS.
 
 The SPEF files are the extraction made after the last ECO round. The slow
@@ -68,7 +69,7 @@ one. Note that the scale applies to every capacitance, coupling included, and
 that the resistance stays nominal at all three corners. ``make views``
 checks that each file differs from the nominal extraction in that one line
 only, and that the extraction holds exactly the routed signal nets of the
-database (86,437), so a SPEF left over from an earlier database is
+database (86,469), so a SPEF left over from an earlier database is
 refused.
 
 Each timing model is written in a session of its own, with one corner loaded,
@@ -183,8 +184,8 @@ Splitter island   B0, B1 over B2, B3                         1,615.62 to 2,469.0
 -----------
 
 The specification allows a static drop of 3% per rail, fed at the block's
-pins. Sign-off of run r53 found 0.293% (3.51 mV) on VDD and 0.169% (2.03 mV)
-on VSS, at the 97.85 mW of the workload at the typical corner, with ideal
+pins. Sign-off of run r61b found 0.299% (3.59 mV) on VDD and 0.172% (2.07 mV)
+on VSS, at the 98.14 mW of the workload at the typical corner, with ideal
 supplies at the 102 VDD and 105 VSS pin shapes on TopMetal1. The block thus
 uses about 10% of the chip's budget on VDD and 6% on VSS.
 
@@ -202,10 +203,10 @@ the smallest insertion delay of the group.
 Clock      Corner  Registers  Min      Max      Mean     Skew     SRAM min  SRAM max  Skew with
                               (ns)     (ns)     (ns)     (ns)     (ns)      (ns)      SRAMs (ns)
 =========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
-core_clk   slow    7,252      2.093    2.888    2.545    0.795    1.864     2.274     1.024
-core_clk   typ     7,252      1.376    1.923    1.671    0.547    1.226     1.516     0.697
-core_clk   fast    7,252      0.972    1.382    1.189    0.410    0.873     1.094     0.509
-rx_clk     slow    181        0.411    0.425    0.418    0.015    -         -         0.015
+core_clk   slow    7,263      2.093    2.888    2.548    0.795    1.872     2.276     1.016
+core_clk   typ     7,263      1.376    1.923    1.673    0.547    1.231     1.518     0.692
+core_clk   fast    7,263      0.972    1.382    1.190    0.410    0.876     1.095     0.506
+rx_clk     slow    181        0.411    0.425    0.418    0.014    -         -         0.014
 rx_clk     typ     181        0.268    0.281    0.275    0.013    -         -         0.013
 rx_clk     fast    181        0.186    0.200    0.193    0.013    -         -         0.013
 =========  ======  =========  =======  =======  =======  =======  ========  ========  ===========
@@ -218,7 +219,7 @@ delay and the smallest SRAM one of each corner equal the longest and the
 shortest rising clock tree path that the timing model of that corner holds
 for core_clk. When the block is timed with its own SDC, the ``sg13g2_buf_4``
 on each clock port and the 5% derate add to every arrival: ``make views``
-read the mean core_clk arrival at slow as 2.766 ns in that session.
+read the mean core_clk arrival at slow as 2.768 ns in that session.
 
 5 Port timing
 =============
@@ -261,8 +262,8 @@ A top level that uses the timing models times the block from its clock pins.
 There an input budget becomes the budget plus the clock arrival at the SDC's
 reference register, and an output budget becomes the budget less that
 arrival. The reference registers are
-``u_splitter.stack_x[1][76]$_DFFE_PP_`` for core_clk and
-``u_cdc.entry[11][3]$_DFFE_PP_`` for rx_clk. Their arrivals are given in the
+``u_formatter.stored[5]$_DFFE_PN0P_`` for core_clk and
+``u_cdc.entry[9][7]$_DFFE_PP_`` for rx_clk. Their arrivals are given in the
 following table beside the mean of section 4. They were measured by
 ``scripts/check_views.py`` in the flat sessions of section 5.3, from an
 ideal clock pin and without derate.
@@ -270,18 +271,18 @@ ideal clock pin and without derate.
 ==========  ======  ==============  =========================
 Clock       Corner  Mean (ns)       Reference register (ns)
 ==========  ======  ==============  =========================
-core_clk    slow    2.545           2.545
-core_clk    typ     1.671           1.672
-core_clk    fast    1.189           1.189
-rx_clk      slow    0.418           0.418
-rx_clk      typ     0.275           0.275
+core_clk    slow    2.548           2.547
+core_clk    typ     1.673           1.673
+core_clk    fast    1.190           1.191
+rx_clk      slow    0.418           0.419
+rx_clk      typ     0.275           0.274
 rx_clk      fast    0.193           0.193
 ==========  ======  ==============  =========================
 
 A later database may take other reference registers, and the table must then
-be read again from the SDC and the read-back. Release 1.1's views (run r16)
-had ``u_localizer.staged_high[6]$_DFFE_PN0P_`` and
-``u_cdc.entry[9][6]$_DFFE_PP_``.
+be read again from the SDC and the read-back. The views of r51's database
+had ``u_splitter.stack_x[1][76]$_DFFE_PP_`` and
+``u_cdc.entry[11][3]$_DFFE_PP_``.
 
 5.3 Read-back
 -------------
@@ -342,7 +343,9 @@ Each reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain, which test_mode bypasses. The reset sequence,
 the minimum length of each reset and the beats discarded after a release are
 specified in the Edgel linker interface, section 6, which the chip must
-follow. In ``shift`` the reset ports are timed as clocked inputs (section 5.1).
+follow. An rx reset alone loses the beats still in the pixel crossing whole,
+and the decoder parses every beat that left the crossing before the
+assertion (datasheet, section 7.2). In ``shift`` the reset ports are timed as clocked inputs (section 5.1).
 
 7 Test
 ======
@@ -351,7 +354,7 @@ The block has full scan with mux-D flops in eight chains. In ``shift``
 test_mode and scan_en are 1 and both clocks run at 40 ns, and in ``func``
 both are 0. The chains are given in the following table, from
 ``edgel_linker_scan.txt``, which ``scripts/views.py`` traced through the
-netlist. The chains hold all 7,433 scan flops, and no chain inverts its
+netlist. The chains hold all 7,444 scan flops, and no chain inverts its
 data.
 
 =====  ===========  ============  ========  ======
@@ -362,7 +365,7 @@ Chain  Scan input   Scan output   Clock     Flops
 2      scan_in[2]   scan_out[2]   core_clk  1,036
 3      scan_in[3]   scan_out[3]   core_clk  1,036
 4      scan_in[4]   scan_out[4]   core_clk  1,036
-5      scan_in[5]   scan_out[5]   core_clk  1,036
+5      scan_in[5]   scan_out[5]   core_clk  1,047
 6      scan_in[6]   scan_out[6]   core_clk  1,036
 7      scan_in[7]   scan_out[7]   core_clk  1,036
 =====  ===========  ============  ========  ======
@@ -378,40 +381,41 @@ removes. They join named clock tree leaves and three core_clk scan chains
 between neighbouring flops. The SRAMs, ports, pins, clock tree and power grid
 stay as they are in the base revision, so sections 3 and 6 hold for both.
 
-The revision is signed off: run r57 (``make signoff-eco`` of commit 601d965
-on the final database of r51) gave SIGNOFF PASS, and its own checks passed
-(runs/r53_mended_signoff.rst). The figures below come from runs r53 and
-r57; the clock figures and the chain lengths from ``make views`` and ``make
-views-eco`` (scripts/clock_report.py), and the cell counts from
-scripts/revision_picture.py.
+The revision is signed off: run r61c (the sign-off command of commit
+e226539 on the revision that run r61 built on the base of r59) gave SIGNOFF
+PASS, and its own checks passed (runs/r59_input_stage.rst). The figures
+below come from runs r61b and r61c, the segment loop's from the own checks
+of r61; the clock figures and the chain lengths from ``make views`` and
+``make views-eco`` (run r62, scripts/clock_report.py), and the cell counts
+from scripts/revision_picture.py.
 
 =====================================  =======================  ======================
-Figure                                 Base (r53)               Minimum length (r57)
+Figure                                 Base (r61b)              Minimum length (r61c)
 =====================================  =======================  ======================
-Cells added against the base           -                        123 (at most 150)
-Start cells moved                      -                        36 (at most 300)
-Start cells resized                    -                        21
-Antenna diodes added                   -                        34 (not counted above)
-Scan flops                             7,433                    7,471
-Setup at func slow, max RC             +0.1010 ns               +0.0127 ns
-Hold at func fast, min RC              +0.0451 ns               +0.0548 ns
-Segment loop setup at slow             +0.506 ns                +0.414 ns
-Largest clock pin slew, typical        36.4 ps                  99.1 ps
-core_clk insertion delay, slow, max    2.888 ns                 2.893 ns
-core_clk register skew, slow           0.795 ns                 0.799 ns
-Static drop, VDD and VSS               0.293%, 0.169%           0.293%, 0.169%
-Power on the workload, typical         97.85 mW                 98.16 mW
+Cells added against the base           -                        117 (at most 150)
+Start cells moved                      -                        22 (at most 300)
+Start cells resized                    -                        8
+Antenna diodes added                   -                        42 (not counted above)
+Scan flops                             7,444                    7,482
+Setup at func slow, max RC             +0.0954 ns               +0.0554 ns
+Hold at func fast, min RC              +0.0529 ns               +0.0517 ns
+Segment loop setup at slow             +0.507 ns                +0.476 ns
+Largest clock pin slew, typical        70.8 ps                  98.9 ps
+core_clk insertion delay, slow, max    2.888 ns                 2.890 ns
+core_clk register skew, slow           0.795 ns                 0.797 ns
+Static drop, VDD and VSS               0.299%, 0.172%           0.299%, 0.172%
+Power on the workload, typical         98.14 mW                 98.44 mW
 =====================================  =======================  ======================
 
 The revision's new flops lengthen three chains: chain 2 holds 1,044 flops,
-chain 5 1,046 and chain 6 1,056, and the other chains are as in section 7.
+chain 5 1,057 and chain 6 1,056, and the other chains are as in section 7.
 The antenna diode count is that of scripts/revision_picture.py, which marks
 the added, moved and resized cells on doc/layout_revision.png, shown below.
 
 .. image:: layout_revision.png
    :width: 600
 
-The picture shows the minimum-length revision (run r57) with the cells that
+The picture shows the minimum-length revision (run r61) with the cells that
 its ECO added (red), the antenna diodes it added (orange), the base cells it
 moved (blue) and those it resized in place (green), each drawn as a 14 um
 square. The grey blocks are the SRAMs. ``make revision-picture`` writes it
