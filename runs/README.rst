@@ -82,7 +82,7 @@ r61    52ac580   make signoff        68,526          +0.0954     0         +0.05
 r61b   52ac580   base sign-off       68,526          +0.0954     0         +0.0529   0           0      1,261,425   r59_input_stage.rst
 r61c   52ac580   revision sign-off   69,019          +0.0554     0         +0.0517   0           0      1,265,228   r59_input_stage.rst
 r62    52ac580   views               -               -           -         -         -           -      -           r59_input_stage.rst
-r63    52ac580   CI, global place    68,302          -           -         -         -           -      -           r59_input_stage.rst
+r63c   52ac580   CI, global place    68,302          -           -         -         -           -      -           r59_input_stage.rst
 =====  ========  ==================  ==============  ==========  ========  ========  ==========  =====  ==========  ==================================
 
 A star marks a run on working files just before that commit. r47 runs the

@@ -238,7 +238,11 @@ the patch's hunks, made the target fail. r63b, a clean clone of commit
 5a899e1 on three cores beside the sign-off runs, exited 0 after 23 min 36 s.
 Its global placement databases have r51's digest (dcf547123d09dc25dea7) and
 the grade's earlier one (1cdca4aafaa6947cfbf3), although the netlist's
-source attributes now name build/layout-rtl.
+source attributes now name build/layout-rtl. r63c, a clean clone of commit
+db67477 on five cores of an otherwise idle machine, exited 0 after 19 min
+40 s, with the same two digests. Its syntheses took 8.0 minutes side by
+side and its global placements 8.7 and 9.3 minutes, against 5.9 and 5.4 to 5.5
+in r58.
 
 Not run
 =======
